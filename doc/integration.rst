@@ -263,6 +263,13 @@ After a core reset software clears the sticky error and repeats any command
 that was in flight. The tables have no reset and must be loaded after
 power-up.
 
+In a two-state RTL simulation of the chip, ``rst_n`` must be high for at least
+two ``clk`` edges before the first core reset. The writer's counters are
+cleared asynchronously while their clock is gated off, and the simulation
+clears them only at a falling edge of the synchronized reset, which a random
+start can hold low from time zero. The silicon and the gate-level netlist
+clear them on the reset level.
+
 Register ring
 =============
 

@@ -1057,6 +1057,10 @@ module rebinner_tb;
 
   // resets
   task automatic start_up();
+    // the first core reset waits until the core has left reset from its power-up state, so that the
+    // synchronized reset falls. RTL simulation clears an asynchronously reset register only at that edge,
+    // and the writer's counters get no clock while the core is in reset.
+    repeat (3) @(posedge clk);
     #1.0;
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
