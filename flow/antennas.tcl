@@ -14,8 +14,11 @@ set route_options [list \
 # clock trunks
 # the trunks arrive routed on met3 and met4 and FIXED, and must keep that wiring. The repair
 # routes again every net with a diode or a moved cell, so the cells on trunk nets are locked while
-# it runs, and a trunk that it routed again stops the stage: the router keeps the FIXED state that
-# it read at its first call in this session and would leave that net unrouted.
+# it runs. A trunk that breaks the rule itself gets its diodes in the first round and is routed
+# again with its guides on met3 and met4, then FIXED. In a later round a trunk that loses its
+# wiring stops the stage, because the router keeps the FIXED state that it read at its first call
+# in this session and would leave that net unrouted.
+source flow/trunk_wiring.tcl
 lassign [clock_network] clock_cells
 set trunk_nets [clock_trunk_nets]
 
@@ -50,11 +53,15 @@ while {[check_antennas] && $rounds < 3} {
   }
   set rerouted {}
   foreach net $trunk_nets {
-    if {[$net getWire] eq "NULL"} { lappend rerouted [$net getName] }
+    if {[$net getWire] eq "NULL"} { lappend rerouted $net }
   }
-  if {[llength $rerouted]} { error "antenna repair took the wiring of clock trunks: $rerouted" }
+  set names [lmap net $rerouted {$net getName}]
+  if {[llength $rerouted] && $rounds > 0} { error "antenna repair took the wiring of clock trunks: $names" }
+  if {[llength $rerouted]} { puts "clock trunks with diodes: $names, guides moved: [trunk_guides $rerouted]" }
 
   detailed_route {*}$route_options
+  foreach net $rerouted { fix_wiring $net }
+  if {[llength $rerouted]} { report_trunk_layers $rerouted }
   filler_placement -prefix FILLER_ {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
   incr rounds
 }

@@ -9,7 +9,7 @@ $(eval $(call stage,fill,fill,global_route,5_2_fill.odb,$(SDC_FILES)))
 $(eval $(call stage,pin_access,pin_access,fill,5_2_access.odb,$(SDC_FILES)))
 $(eval $(call stage,trunk_route,trunk_route,pin_access,5_2_trunks.odb,$(SDC_FILES) flow/clock_network.tcl flow/trunk_wiring.tcl))
 $(eval $(call stage,detail_route,detail_route,trunk_route,5_3_route.odb,$(SDC_FILES)))
-$(eval $(call stage,antennas,antennas,detail_route,5_4_antennas.odb,$(SDC_FILES) flow/padding.tcl flow/clock_network.tcl))
+$(eval $(call stage,antennas,antennas,detail_route,5_4_antennas.odb,$(SDC_FILES) flow/padding.tcl flow/clock_network.tcl flow/trunk_wiring.tcl))
 $(eval $(call stage,eco,eco,antennas,5_5_eco.odb,$(SDC_FILES) flow/extract.tcl flow/parallel.tcl flow/clock_network.tcl flow/padding.tcl))
 $(eval $(call stage,final,final,eco,6_final.odb,$(SDC_FILES) flow/extract.tcl flow/parallel.tcl flow/stream_gds.py))
 
