@@ -13,9 +13,10 @@ origin must lie on the chip's reserved-track period of 4.6 um in x, so that its
 reserved met4 tracks continue the chip's, and on the chip's met5 strap grid in
 y, so that its supply straps continue the chip's straps.
 
-Measured figures are from the second whole sign-off run, commit b9c728b, and
-will be replaced by those of the release run. The block is not signed off, and
-its open items are listed in *Darling-RBN rebinner slice*, section Status.
+Measured figures are from the release run (flow of commit ad3fb9e, sign-off at
+commit 31da8eb). The sign-off's verdict on it is SIGNOFF PASS, but the block's
+own rule check fails on eight clock trunk shapes, and the open items are listed
+in *Darling-RBN rebinner slice*, section Status.
 
 Pins
 ====
@@ -88,11 +89,11 @@ Clocks
 ======
 
 ``clk`` runs at 75 MHz and ``ring_clk`` at 10 MHz, asynchronous to each other.
-In scan shift both run at 25 MHz. ``clk`` drives a ``clkbuf_16`` in the first
-row beside its pin, and the block's own tree starts there. ``ring_clk`` reaches
-its ``clkbuf_16`` at (800.40, 824.16) through three ``buf_12`` repeaters, which
-repair placed on the net from the pin, so its pin sees the input of a
-``buf_12``.
+In scan shift both run at 25 MHz. Each clock pin drives one ``clkbuf_16`` in
+the row beside it, the first row for ``clk`` and the last row for ``ring_clk``,
+so each pin sees the input of a ``clkbuf_16``. The ``clk`` tree starts at that
+buffer. ``ring_clk`` then passes two more ``clkbuf_16``, and the second of
+them is the root of its tree, with its lower-left corner at (865.26, 867.68).
 
 The targets are an insertion delay of 3.5 ns and a skew of 0.6 ns at the slow
 corner over every ``clk`` sink, SRAM clock pins included, so that the block
@@ -108,18 +109,17 @@ balances with its neighbours. ``ring_clk`` has no insertion target.
      - skew
      - insertion delay
    * - 5,484 register and SRAM clock pins, 20 of them on SRAMs
-     - 3.927 ns
-     - 4.292 ns
-     - 4.514 ns
-     - 0.587 ns
-     - 4.514 ns
+     - 2.974 ns
+     - 3.290 ns
+     - 3.455 ns
+     - 0.481 ns
+     - 3.455 ns
 
 These figures come from the project's clock tree check on the flow's
-slow-corner extraction. The insertion delay misses its target by 1.01 ns, so a
-neighbour must be balanced against the measured arrivals until the release run
-replaces them. The sign-off's own extraction gives the mean arrivals below.
-The block's port registers lie within 0.333 ns of the mean on ``clk`` (172
-registers) and within 0.029 ns on ``ring_clk`` (104 registers) at ss.
+slow-corner extraction. The insertion delay is 0.045 ns and the skew 0.119 ns
+within its target. The sign-off's own extraction gives the mean arrivals
+below. The block's port registers lie within 0.225 ns of the mean on ``clk``
+(171 registers) and within 0.033 ns on ``ring_clk`` (104 registers) at ss.
 
 .. list-table:: Mean arrival after the pin, sign-off extraction
    :header-rows: 1
@@ -129,13 +129,13 @@ registers) and within 0.029 ns on ``ring_clk`` (104 registers) at ss.
      - tt, 1.80 V, 25 C
      - ff, 1.95 V, -40 C
    * - ``clk``
-     - 4.294 ns
-     - 2.410 ns
-     - 1.586 ns
+     - 3.294 ns
+     - 1.880 ns
+     - 1.280 ns
    * - ``ring_clk``
-     - 2.452 ns
-     - 1.374 ns
-     - 0.914 ns
+     - 2.007 ns
+     - 1.162 ns
+     - 0.786 ns
 
 The port budgets below count from the mean arrival at the block's registers.
 They hold only if the chip's tree brings a neighbour's registers their clock
@@ -345,13 +345,13 @@ shared between them.
      - not measured at block level
 
 The block's figure is the sign-off's static analysis with every met5 strap
-held at the supply along its whole length, on 157 mW from the workload's
+held at the supply along its whole length, on 162 mW from the workload's
 activity at tt, of which 12.9 to 14.2 mW fall on each SRAM. The share leaves
 about seven times the measured drop, because the SRAM power is an estimate.
 The drop along a strap fed only at its ends is estimated at about 15 mV at its
 middle in *Rebinner specification*, section Power, and it falls in the chip's
-share. Sign-off holds the block to the whole 3%, so the share is compared with
-its figure by hand.
+share. Sign-off holds the block to the whole 3%, and the project's targets
+check holds its figure to the share.
 
 Reserved met4 tracks
 ====================
@@ -515,8 +515,9 @@ has a target of its own. None of them is committed.
        ``reserved_tracks.tcl``) and its report on the final database
        (``manufacturability.rpt``), which carries its verdict
 
-The rule check of the run named above fails on 1,347 clock trunk shapes below
-met3 and is clean on the reserved tracks and the padding.
+The rule check of the run named above fails on 8 clock trunk shapes below
+met3, all on one net of the ``clk`` tree, and is clean on the reserved tracks
+and the padding.
 
 Not checked at block level
 ==========================
@@ -535,11 +536,11 @@ Not checked at block level
 * IR drop. Only static drop was analysed, on estimated SRAM power.
 * Liberty models. ``write_timing_model`` leaves the on-chip variation out,
   so with the block's own 5% derates the input setup checks read up to
-  0.72 ns more slack through the ss model than on the flat block, and the
-  input hold checks up to 0.18 ns more at ff (see the run record of the
-  Liberty views). The chip must meet the port budgets at the pins and not
-  count that difference. Without derates the models lie within 0.25 ns of the
-  flat timing at every port.
+  0.61 ns more slack through the ss model than on the flat block, and the
+  input hold checks up to 0.15 ns more at ff (the run record of the Liberty
+  views gives the cause). The chip must meet the port budgets at the pins and
+  not count that difference. Without derates the models lie within 0.25 ns of
+  the flat timing at every port.
 * Scan capture. Only the shift and functional modes are constrained, so a
   capture cycle with ``test_mode`` high and ``scan_en`` low is not timed as a
   mode of its own.

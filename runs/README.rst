@@ -287,12 +287,22 @@ design area that OpenROAD reports (cells and macros) and its share of the core.
      - 0
      - 0 (84 antenna nets before the diode rounds); trunk shapes below met3 0
      - 3.41 mm2, 46% (detailed placement)
+   * - third whole sign-off run, empty build folder (commits e7e40c1 and ad3fb9e, sign-off at
+       31da8eb)
+     - 101,567 cells
+     - synthesis to GDS, sign-off in both modes
+     - +0.013 (sign-off); +0.001 (flow constraints)
+     - 0
+     - +0.031
+     - 0
+     - 0 router violations, 0 antenna nets; 8 trunk shapes below met3
+     - 3.468 mm2, 47%
 
 The trial route's ECO round (extracted) moved setup to -1.356 ns (TNS -121.0 ns) and hold
 to +0.015 ns at ff, with no router marker and no antenna net left; see *Trial route ECO*.
 
 ``runs/signoff.csv`` holds the figures that ``signoff run signoff/rebinner.toml --record`` wrote in
-the second whole sign-off run (commit b9c728b); it is generated and not edited.
+the third whole sign-off run (sign-off at commit 31da8eb); it is generated and not edited.
 
 Records: *Synthesis mapping and the planned size*, *First placement of the full RTL*,
 *Clock tree on the placed design*, *Global route of the clock tree database*, *Trial route of the first placement*, *Registers
@@ -301,4 +311,4 @@ behind the SRAM pins*, *Clock tree built by script*, *Outline at RTL freeze*, *R
 *Clock trunks kept on met3 and met4 at global route*,
 *Synthesis mapping and the planned size* (adder map with the delay script), *Clock tree from a
 stage budget*, *Liberty views and their read-back*, *Clock trunks routed first on met3 and met4*, *Route of the fixed RTL with the
-budgeted tree*.
+budgeted tree*, *Third whole sign-off run*.

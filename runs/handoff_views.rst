@@ -167,6 +167,36 @@ their synchronizers, while the models give them a setup arc at the clock pin (-3
 delay too optimistic (``rst_n`` at ss: 12.821 ns through the model, 8.204 ns flat), so that bound
 must be taken from the block's own timing.
 
+Release build
+-------------
+
+``make handoff`` ran again on the final database of the third whole sign-off run (flow of commit
+ad3fb9e, record *Third whole sign-off run*), at two threads, and built every view in 15 minutes.
+The scan chain description lists nine chains, eight of 683 flops on ``clk`` and one of 143 on
+``ring_clk``, none with an inverting link. The rule check's report ends in FAIL on the eight clock
+trunk shapes that the run's own check found (``offenders: reserved 0 trunk 8 padding 0``).
+
+The read-back found no port check more than 0.25 ns apart without derates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - model minus flat, no derates
+     - with the derates of ``func.sdc``
+   * - ``in_*`` (34)
+     - -0.147 to +0.224 ns
+     - -0.226 to +0.594 ns
+   * - ``out_*`` (33)
+     - -0.093 to +0.064 ns
+     - -0.257 to -0.031 ns
+   * - ring ports (5)
+     - -0.132 to +0.131 ns
+     - -0.155 to +0.613 ns
+   * - resets (2, setup only)
+     - +0.127 to +0.447 ns
+     - +0.144 to +0.530 ns
+
 Bad inputs
 ----------
 
