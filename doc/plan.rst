@@ -476,6 +476,17 @@ pin access and ahead of every other net. Their wiring is then made FIXED, which
 the signal route, the diode rounds and the ECO keep, and each of those stages
 stops if a trunk loses its wiring.
 
+A trunk can break the antenna rule by itself: a long met3 run into the inputs of
+small balance buffers. Such a trunk gets its diodes before the signal route,
+while the met3 tracks over its pins are still free. A stage of its own checks
+each routed trunk, puts a diode beside each gate input of a faulty trunk in
+place of fill or decap cells, one site clear of any padded cell, takes out the
+trunk's wiring and computes pin access again with the signal layers. The next
+stage routes those trunks again alone on met3 and met4, makes them FIXED and
+stops if any trunk still breaks the rule. Diodes added after the signal route
+reach a trunk's pins only through met2 jogs, because the met3 tracks over them
+are taken by then.
+
 Padding
 -------
 

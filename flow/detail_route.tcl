@@ -1,6 +1,6 @@
 source flow/load.tcl
 set ::clock_tree_built 1
-load_stage 5_2_trunks.odb
+load_stage 5_2_rerouted.odb
 
 # detailed routing
 # the router keeps to met1 to met4 and follows the guides. The clock trunks arrive routed and FIXED,

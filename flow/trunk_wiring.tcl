@@ -228,3 +228,39 @@ proc report_trunk_layers {nets} {
   }
   puts "clock trunks: [llength $nets] nets, shapes by layer and via: [lsort -stride 2 -index 0 $counts]"
 }
+
+# trunk route
+# the given trunks are routed in detail alone, with the guides of every other net taken out and the
+# router held to met3 and met4, so that it reaches each pin by a via stack. Their wiring is then made
+# FIXED, which the signal route neither rips up nor rewrites. The router must be called here for the
+# first time in its session, because it keeps the layers of its first call, and pin access must be
+# in the database already, computed with the signal layers.
+proc route_trunks {nets report} {
+  set other_guides [keep_guides_of $nets]
+  puts "trunk guides moved to met3 and met4: [trunk_guides $nets]"
+  set_routing_layers -signal met3-met4 -clock met3-met4
+  detailed_route -output_drc $report -no_pin_access -verbose 1
+  set_routing_layers -signal met1-met4 -clock met3-met4
+
+  set lower 0
+  set unrouted {}
+  foreach net $nets {
+    if {[$net getWire] eq "NULL"} { lappend unrouted [$net getName] }
+    fix_wiring $net
+    incr lower [wires_below_met3 $net]
+  }
+  report_trunk_layers $nets
+  if {[llength $unrouted]} { error "clock trunks left unrouted: $unrouted" }
+  if {$lower > 0} { error "clock trunks have $lower wires below met3" }
+  restore_guides $other_guides
+}
+
+# trunks that break the antenna rule
+# only the trunks are routed when this runs, so each is checked on its own
+proc trunk_antenna_faults {nets} {
+  set faults {}
+  foreach net $nets {
+    if {[check_antennas -net [$net getName]] > 0} { lappend faults $net }
+  }
+  return $faults
+}
