@@ -2,7 +2,8 @@ read_db $::env(ODB)
 set block [ord::get_db_block]
 set delay_master [[ord::get_db] findMaster sky130_fd_sc_hd__dlymetal6s6s_1]
 
-# clock buffers of clk, found through buffers and clock gates
+# clock buffers of clk, found through buffers, inverters and clock gates. Only a buffer can be the
+# victim, since the delay cell that takes its place does not invert.
 set buffers {}
 set queue [list [[$block findBTerm clk] getNet]]
 set seen [dict create]
@@ -10,7 +11,10 @@ while {[llength $queue] > 0} {
   set queue [lassign $queue net]
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    set output [expr {[$inst findITerm X] ne "NULL" ? [$inst findITerm X] : [$inst findITerm GCLK]}]
+    set output NULL
+    foreach name {X Y GCLK} {
+      if {[$inst findITerm $name] ne "NULL"} { set output [$inst findITerm $name] }
+    }
     if {[$iterm getIoType] ne "INPUT" || $output eq "NULL" || [$output getNet] eq "NULL"} {
       continue
     }
