@@ -175,8 +175,11 @@ Own checks
      - outline 1.592:1, utilization 44.1% (synthesized cells and macros over the core), static
        drop 0.065% against the block's share of 0.5%, L = 17
    * - fault demonstrations
-     - pass
-     - each own check fails on its planted fault
+     - fail
+     - the manufacturability, scan, four-state and targets demonstrations fail on their planted
+       faults; the clock tree's damage script found no buffer to replace, because its trace
+       stopped at the tree's first ``clkinv_16``, and that demonstration did not run (this row
+       first read pass, which was wrong; see *Fourth whole sign-off run*)
 
 The eight trunk shapes are met2 jogs of up to 5 um from the trunk's pins to free met3 tracks. The
 antenna stage routes the trunk again after the signal route, when the met3 tracks over its pins
