@@ -13,10 +13,10 @@ origin must lie on the chip's reserved-track period of 4.6 um in x, so that its
 reserved met4 tracks continue the chip's, and on the chip's met5 strap grid in
 y, so that its supply straps continue the chip's straps.
 
-Measured figures are from the release run (flow of commit ad3fb9e, sign-off at
-commit 31da8eb). The sign-off's verdict on it is SIGNOFF PASS, but the block's
-own rule check fails on eight clock trunk shapes, and the open items are listed
-in *Darling-RBN rebinner slice*, section Status.
+Measured figures are from the release run of release 1.1 (the fifth whole
+sign-off run, commit e27300d). The sign-off's verdict on it is SIGNOFF PASS,
+the block's own checks pass, and the one open item, the cell count against its
+estimate, is listed in *Darling-RBN rebinner slice*, section Status.
 
 Pins
 ====
@@ -109,16 +109,16 @@ balances with its neighbours. ``ring_clk`` has no insertion target.
      - skew
      - insertion delay
    * - 5,484 register and SRAM clock pins, 20 of them on SRAMs
-     - 2.974 ns
-     - 3.290 ns
-     - 3.455 ns
-     - 0.481 ns
-     - 3.455 ns
+     - 2.968 ns
+     - 3.286 ns
+     - 3.451 ns
+     - 0.483 ns
+     - 3.451 ns
 
 These figures come from the project's clock tree check on the flow's
-slow-corner extraction. The insertion delay is 0.045 ns and the skew 0.119 ns
+slow-corner extraction. The insertion delay is 0.049 ns and the skew 0.117 ns
 within its target. The sign-off's own extraction gives the mean arrivals
-below. The block's port registers lie within 0.225 ns of the mean on ``clk``
+below. The block's port registers lie within 0.226 ns of the mean on ``clk``
 (171 registers) and within 0.033 ns on ``ring_clk`` (104 registers) at ss.
 
 .. list-table:: Mean arrival after the pin, sign-off extraction
@@ -129,13 +129,13 @@ below. The block's port registers lie within 0.225 ns of the mean on ``clk``
      - tt, 1.80 V, 25 C
      - ff, 1.95 V, -40 C
    * - ``clk``
-     - 3.294 ns
-     - 1.880 ns
-     - 1.280 ns
+     - 3.291 ns
+     - 1.878 ns
+     - 1.279 ns
    * - ``ring_clk``
-     - 2.007 ns
-     - 1.162 ns
-     - 0.786 ns
+     - 2.011 ns
+     - 1.165 ns
+     - 0.788 ns
 
 The port budgets below count from the mean arrival at the block's registers.
 They hold only if the chip's tree brings a neighbour's registers their clock
@@ -515,9 +515,8 @@ has a target of its own. None of them is committed.
        ``reserved_tracks.tcl``) and its report on the final database
        (``manufacturability.rpt``), which carries its verdict
 
-The rule check of the run named above fails on 8 clock trunk shapes below
-met3, all on one net of the ``clk`` tree, and is clean on the reserved tracks
-and the padding.
+The rule check of the run named above passes: no clock trunk shape lies below
+met3 away from a pin, and the reserved tracks and the padding are clean.
 
 Not checked at block level
 ==========================

@@ -307,12 +307,23 @@ design area that OpenROAD reports (cells and macros) and its share of the core.
      - 0
      - 0 router violations, 0 antenna nets; 0 trunk shapes below met3
      - 3.468 mm2, 47%
+   * - fifth whole sign-off run, clean checkout of e27300d, empty build folder; ``make signoff``
+       passes as one command
+     - 101,567 cells
+     - synthesis to GDS, sign-off in both modes, release run
+     - +0.007 (sign-off); +0.006 (flow constraints)
+     - 0
+     - +0.027
+     - 0
+     - 0 router violations, 0 antenna nets; 0 trunk shapes below met3
+     - 3.468 mm2, 47%
 
 The trial route's ECO round (extracted) moved setup to -1.356 ns (TNS -121.0 ns) and hold
 to +0.015 ns at ff, with no router marker and no antenna net left; see *Trial route ECO*.
 
 ``runs/signoff.csv`` holds the figures that ``signoff run signoff/rebinner.toml --record`` wrote in
-the fourth whole sign-off run (commit e63742a); it is generated and not edited.
+the fifth whole sign-off run (commit e27300d), the same line for line as in the fourth; it is
+generated and not edited.
 
 Records: *Synthesis mapping and the planned size*, *First placement of the full RTL*,
 *Clock tree on the placed design*, *Global route of the clock tree database*, *Trial route of the first placement*, *Registers
@@ -321,4 +332,4 @@ behind the SRAM pins*, *Clock tree built by script*, *Outline at RTL freeze*, *R
 *Clock trunks kept on met3 and met4 at global route*,
 *Synthesis mapping and the planned size* (adder map with the delay script), *Clock tree from a
 stage budget*, *Liberty views and their read-back*, *Clock trunks routed first on met3 and met4*, *Route of the fixed RTL with the
-budgeted tree*, *Third whole sign-off run*, *Fourth whole sign-off run*.
+budgeted tree*, *Third whole sign-off run*, *Fourth whole sign-off run*, *Fifth whole sign-off run*.

@@ -170,11 +170,11 @@ must be taken from the block's own timing.
 Release build
 -------------
 
-``make handoff`` ran again on the final database of the third whole sign-off run (flow of commit
-ad3fb9e, record *Third whole sign-off run*), at two threads, and built every view in 15 minutes.
-The scan chain description lists nine chains, eight of 683 flops on ``clk`` and one of 143 on
-``ring_clk``, none with an inverting link. The rule check's report ends in FAIL on the eight clock
-trunk shapes that the run's own check found (``offenders: reserved 0 trunk 8 padding 0``).
+``make handoff THREADS=2`` ran on the final database of the fifth whole sign-off run (commit
+e27300d, record *Fifth whole sign-off run*), the database of release 1.1, beside its sign-off, and
+built every view in 6 minutes. The scan chain description lists nine chains, eight of 683 flops on
+``clk`` and one of 143 on ``ring_clk``, none with an inverting link. The rule check's report ends
+in PASS (``offenders: reserved 0 trunk 0 padding 0``).
 
 The read-back found no port check more than 0.25 ns apart without derates:
 
@@ -185,17 +185,21 @@ The read-back found no port check more than 0.25 ns apart without derates:
      - model minus flat, no derates
      - with the derates of ``func.sdc``
    * - ``in_*`` (34)
-     - -0.147 to +0.224 ns
-     - -0.226 to +0.594 ns
+     - -0.147 to +0.223 ns
+     - -0.225 to +0.592 ns
    * - ``out_*`` (33)
-     - -0.093 to +0.064 ns
-     - -0.257 to -0.031 ns
+     - -0.092 to +0.063 ns
+     - -0.256 to -0.031 ns
    * - ring ports (5)
-     - -0.132 to +0.131 ns
-     - -0.155 to +0.613 ns
+     - -0.132 to +0.132 ns
+     - -0.154 to +0.614 ns
    * - resets (2, setup only)
-     - +0.127 to +0.447 ns
-     - +0.144 to +0.530 ns
+     - +0.127 to +0.448 ns
+     - +0.142 to +0.531 ns
+
+The release 1.0 build, on the final database of the third whole sign-off run, gave the same ranges
+to within 0.004 ns, and its rule check's report ended in FAIL on eight clock trunk shapes
+(``offenders: reserved 0 trunk 8 padding 0``).
 
 Bad inputs
 ----------

@@ -219,8 +219,9 @@ Own checks at 4662201
    * - targets
      - PASS
 
-The ``make signoff`` of the run itself therefore did not pass as one command, and a whole run at
-4662201 or later has not been made.
+The ``make signoff`` of the run itself therefore did not pass as one command. The fifth whole
+sign-off run, at commit e27300d, is the whole run after 4662201, and its ``make signoff`` passed
+(record *Fifth whole sign-off run*).
 
 Hand-off views
 --------------
