@@ -106,10 +106,39 @@ and DRC 32 min after the command started.
      - pass
      - tile cycles (2,048), latency (17 against 20) and die area (7,446,354 um2)
 
-The worst setup path at ss (``u_tables/u_row_table/u_macro`` to
-``u_tables/table_read_data[2]$_DFF_P_``, +0.0068 ns) and the worst hold path at ff
-(``out_data[7]$_DFF_P_`` to ``u_lane0/result[7]$_SDFF_PN1_``, +0.0268 ns) are those of the fourth
-whole run, whose record has them as excerpts.
+Worst paths
+-----------
+
+From ``build/signoff/rebinner/timing/func`` of this run; they are the paths of the fourth whole
+run, to the last digit. The worst setup path starts at a table SRAM, whose timing is the macro's
+typical-only view with a 10% derate, so its slack is an estimate.
+
+Setup at ss 1.60 V 100 C::
+
+    Startpoint: u_tables/u_row_table/u_macro
+                (falling edge-triggered flip-flop clocked by clk)
+    Endpoint: u_tables/table_read_data[2]$_DFF_P_
+              (rising edge-triggered flip-flop clocked by clk)
+    Path Group: clk
+                                 -0.4000   15.9228   clock uncertainty
+                                  0.0950   16.0177   clock reconvergence pessimism
+                                 -0.4542   15.5636   library setup time
+                                           15.5636   data required time
+                                          -15.5568   data arrival time
+                                            0.0068   slack (MET)
+
+Hold at ff 1.95 V -40 C::
+
+    Startpoint: out_data[7]$_DFF_P_ (rising edge-triggered flip-flop clocked by clk)
+    Endpoint: u_lane0/result[7]$_SDFF_PN1_
+              (rising edge-triggered flip-flop clocked by clk)
+    Path Group: clk
+                                  0.0500    1.4445   clock uncertainty
+                                 -0.0401    1.4044   clock reconvergence pessimism
+                                 -0.0688    1.3356   library hold time
+                                            1.3356   data required time
+                                           -1.3624   data arrival time
+                                            0.0268   slack (MET)
 
 Own checks
 ----------
