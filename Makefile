@@ -61,9 +61,9 @@ $(eval $(call stage,pins,pins,macros,2_3_pins.odb,scripts/reserved_tracks.tcl co
 $(eval $(call stage,tapcells,tapcells,pins,2_4_tapcells.odb))
 $(eval $(call stage,pdn,pdn,tapcells,2_5_pdn.odb))
 $(eval $(call stage,reserved,reserved_tracks,pdn,2_6_reserved.odb))
-$(eval $(call stage,global_place,global_place,reserved,3_1_global_place.odb,flow/padding.tcl flow/drivers.tcl $(SDC_FILES)))
+$(eval $(call stage,global_place,global_place,reserved,3_1_global_place.odb,flow/padding.tcl flow/drivers.tcl flow/blocked_boxes.tcl $(SDC_FILES)))
 $(eval $(call stage,scan,scan_chains,global_place,3_2_scan.odb))
-$(eval $(call stage,repair,repair,scan,3_3_repair.odb,flow/padding.tcl flow/drivers.tcl flow/sram_drivers.tcl))
+$(eval $(call stage,repair,repair,scan,3_3_repair.odb,flow/padding.tcl flow/drivers.tcl flow/blocked_boxes.tcl flow/sram_drivers.tcl))
 $(eval $(call stage,detail_place,detail_place,repair,3_4_detail_place.odb,flow/padding.tcl))
 
 floorplan: $(RESULTS_DIR)/2_6_reserved.odb

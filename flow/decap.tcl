@@ -4,6 +4,8 @@
 # the decap cells that such a cell needs. Decap never goes back after routing, because a decap
 # placed next to finished wiring can break spacing to it.
 
+source flow/blocked_boxes.tcl
+
 proc is_decap {inst} {
   return [string match *__decap_* [[$inst getMaster] getName]]
 }
@@ -25,29 +27,16 @@ proc placement_map {} {
   set block [ord::get_db_block]
   set placement_cells [dict create]
   set placement_rows [dict create]
-  set placement_boxes {}
+  set placement_boxes [blocked_boxes]
   foreach row [$block getRows] {
     set box [$row getBBox]
     dict lappend placement_rows [$box yMin] [list [$box xMin] [$box xMax]]
   }
   foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    if {[[$inst getMaster] isBlock]} {
-      set halo [$inst getHalo]
-      if {$halo eq "NULL"} {
-        lappend placement_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      } else {
-        lappend placement_boxes [list [expr {[$box xMin] - [$halo xMin]}] [expr {[$box yMin] - [$halo yMin]}] \
-          [expr {[$box xMax] + [$halo xMax]}] [expr {[$box yMax] + [$halo yMax]}]]
-      }
-    } else {
+    if {![[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
       dict lappend placement_cells [$box yMin] [list [$box xMin] [$box xMax] $inst]
     }
-  }
-  foreach blockage [$block getBlockages] {
-    if {[$blockage isSoft]} continue
-    set box [$blockage getBBox]
-    lappend placement_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
 }
 

@@ -1,3 +1,5 @@
+source flow/blocked_boxes.tcl
+
 # free sites
 # the rows, and the sites that fixed cells, macros with their halos and hard blockages take, are
 # collected once per stage. Cells placed with place_beside are added as they go.
@@ -6,7 +8,7 @@ proc site_map {} {
   set block [ord::get_db_block]
   set site_rows {}
   set site_taken {}
-  set site_boxes {}
+  set site_boxes [blocked_boxes]
   set site_held {}
   foreach row [$block getRows] {
     set box [$row getBBox]
@@ -14,24 +16,11 @@ proc site_map {} {
   }
   foreach inst [$block getInsts] {
     set box [$inst getBBox]
-    if {[[$inst getMaster] isBlock]} {
-      set halo [$inst getHalo]
-      if {$halo eq "NULL"} {
-        lappend site_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      } else {
-        lappend site_boxes [list [expr {[$box xMin] - [$halo xMin]}] [expr {[$box yMin] - [$halo yMin]}] \
-          [expr {[$box xMax] + [$halo xMax]}] [expr {[$box yMax] + [$halo yMax]}]]
-      }
-    } elseif {[$inst getPlacementStatus] in {FIRM LOCKED FIXED COVER}} {
+    if {![[$inst getMaster] isBlock] && [$inst getPlacementStatus] in {FIRM LOCKED FIXED COVER}} {
       for {set y [$box yMin]} {$y < [$box yMax]} {incr y [[$inst getMaster] getHeight]} {
         dict lappend site_taken $y [list [$box xMin] [$box xMax]]
       }
     }
-  }
-  foreach blockage [$block getBlockages] {
-    if {[$blockage isSoft]} continue
-    set box [$blockage getBBox]
-    lappend site_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
 }
 

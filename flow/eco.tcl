@@ -19,17 +19,7 @@ source flow/parallel.tcl
 set delay_cells {sky130_fd_sc_hd__clkdlybuf4s* sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__dlymetal*}
 set trunk_nets [clock_trunk_nets]
 
-# clock trunks
-# the trunks arrive routed on met3 and met4 with FIXED wiring, which the router never rips up. A
-# trunk that lost its wiring here would be left unrouted, since the router keeps the state that it
-# read at its first call in this session, so every step that removes wires is followed by a check.
-proc check_trunk_wiring {nets step} {
-  set lost {}
-  foreach net $nets {
-    if {[$net getWire] eq "NULL"} { lappend lost [$net getName] }
-  }
-  if {[llength $lost]} { error "$step took the wiring of clock trunks: $lost" }
-}
+source flow/route_checks.tcl
 set route_options [list \
   -output_drc $::env(REPORTS_DIR)/eco_drc.rpt \
   -verbose 1]
@@ -186,16 +176,23 @@ while {1} {
   }
   puts "pass $pass, new or resized cells: [llength $changed]"
 
-  # wires of every net on a new or resized cell are removed, since its pins have moved.
+  # every signal net on a new or resized cell is routed again: a net that had wires loses them,
+  # since its pins have moved, and a net that repair or the buffers by hand made has none yet.
   set touched {}
+  set new_nets 0
   foreach inst $changed {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} { dict set touched [$net getName] $net }
+      if {$net eq "NULL" || [$net isSpecial] || [dict exists $touched [$net getName]]} continue
+      dict set touched [$net getName] $net
+      if {[$net getWire] eq "NULL"} {
+        incr new_nets
+      } else {
+        odb::dbWire_destroy [$net getWire]
+      }
     }
   }
-  dict for {name net} $touched { odb::dbWire_destroy [$net getWire] }
-  puts "pass $pass, nets rerouted: [dict size $touched]"
+  puts "pass $pass, nets routed again: [dict size $touched], of which without wires before: $new_nets"
   check_trunk_wiring $trunk_nets "pass $pass repair"
 
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$pass.rpt
@@ -203,6 +200,7 @@ while {1} {
   # routing
   set_routing_layers -signal met1-met4 -clock met3-met4
   if {[dict size $touched]} { detailed_route {*}$route_options }
+  check_routed [dict values $touched] "pass $pass repair"
 
   # long nets that are routed again can break the antenna rule again. The clock nets are released
   # first, since the repair stops on a net that is out of bounds (ODB-0373), and the repair leaves
@@ -245,13 +243,17 @@ while {1} {
   puts "pass $pass, diodes moved clear of the padding: [llength $moved]"
   if {[llength $moved] > 0} {
     global_route -start_incremental
+    set diode_nets {}
     foreach inst $moved {
       set net [[$inst findITerm DIODE] getNet]
-      if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+      if {$net eq "NULL"} continue
+      lappend diode_nets $net
+      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     }
     check_trunk_wiring $trunk_nets "pass $pass diode legalization"
     global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_diodes_$pass.rpt
     detailed_route {*}$route_options
+    check_routed $diode_nets "pass $pass diode legalization"
   }
 
   if {$pass == 2} break
@@ -265,6 +267,9 @@ if {$pass == 0} {
   save_stage 5_5_eco.odb
   exit
 }
+
+# every signal net is routed, the ECO's own included
+check_routed [$block getNets] "the eco"
 
 # fill
 # only fill cells go back, since decap added next to finished wiring can break spacing to it.

@@ -16,7 +16,7 @@ TARGET_FIGURES := $(if $(BENCH_LOG),BENCH_LOG=$(BENCH_LOG),REPORT=$(SIGNOFF_REPO
 
 .PHONY: checks check-manufacturability check-clock-tree check-scan check-four-state check-targets
 .PHONY: check-multiplier check-faults fault-manufacturability fault-clock-tree fault-scan fault-four-state
-.PHONY: fault-targets fault-ir-share fault-multiplier
+.PHONY: fault-targets fault-ir-share fault-multiplier fault-route-checks
 
 checks: check-manufacturability check-clock-tree check-scan check-four-state check-multiplier check-targets
 
@@ -53,7 +53,7 @@ check-targets: | $(CHECK_DIR)
 # each one plants a fault in a copy and passes only when its check fails on it for that reason.
 # where the good database already fails, the planted fault must still worsen its own figure.
 check-faults: fault-manufacturability fault-clock-tree fault-scan fault-four-state fault-targets fault-ir-share \
-  fault-multiplier
+  fault-multiplier fault-route-checks
 
 # every rule must count more offenders on the damaged database than on the good one
 fault-manufacturability: | $(FAULT_DIR)
@@ -124,3 +124,14 @@ fault-multiplier: | $(FAULT_DIR)
 	! vvp -n $(FAULT_DIR)/multiplier/sim > $(FAULT_DIR)/multiplier/sim.log
 	grep '^FAIL multiplier' $(FAULT_DIR)/multiplier/sim.log
 	@echo "PASS fault multiplier: bit 0 of one carry word's a & b inverted fails"
+
+# the ECO's wiring checks pass on the final database and stop on it once one net has lost its wires
+fault-route-checks: | $(FAULT_DIR)
+	set -o pipefail; ODB=$(FINAL_ODB) $(CHECK_OPENROAD) tests/cases/unroute_net.tcl 2>&1 \
+	  | tee $(FAULT_DIR)/route_checks.log
+	grep -q '^check_routed on the good database: pass' $(FAULT_DIR)/route_checks.log
+	grep -q '^check_routed on the damaged database: fail (the damaged database left nets without wires' \
+	  $(FAULT_DIR)/route_checks.log
+	grep -q '^check_trunk_wiring on the damaged database: fail (the damaged database took the wiring' \
+	  $(FAULT_DIR)/route_checks.log
+	@echo "PASS fault route checks: a net without its wires stops both checks"
