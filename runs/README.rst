@@ -408,12 +408,23 @@ design area that OpenROAD reports (cells and macros) and its share of the core.
      - 0
      - 0 router violations, 0 antenna nets; 0 trunk shapes below met3
      - 3.324 mm2 with decap aside
+   * - seventh whole sign-off run, clean checkout of 4294319, empty build folder, one command of
+       69 minutes, SIGNOFF OPEN on the die-area goal alone
+     - 51,027 cells
+     - synthesis to GDS, sign-off in both modes
+     - +0.179 (sign-off); +0.045 (flow constraints)
+     - 0
+     - +0.065
+     - 0
+     - 0 router violations, 0 antenna nets; 0 trunk shapes below met3
+     - 3.324 mm2 with decap aside
 
 The trial route's ECO round (extracted) moved setup to -1.356 ns (TNS -121.0 ns) and hold
 to +0.015 ns at ff, with no router marker and no antenna net left; see *Trial route ECO*.
 
 ``runs/signoff.csv`` holds the figures that ``signoff run signoff/rebinner.toml --record`` wrote in
-the sixth whole sign-off run (final database of commit 5e5b812); it is generated and not edited.
+the seventh whole sign-off run (commit 4294319), equal to those of the sixth; it is generated and
+not edited.
 
 Records: *Synthesis mapping and the planned size*, *First placement of the full RTL*,
 *Clock tree on the placed design*, *Global route of the clock tree database*, *Trial route of the first placement*, *Registers
@@ -422,4 +433,4 @@ behind the SRAM pins*, *Clock tree built by script*, *Outline at RTL freeze*, *R
 *Clock trunks kept on met3 and met4 at global route*,
 *Synthesis mapping and the planned size* (adder map with the delay script), *Clock tree from a
 stage budget*, *Liberty views and their read-back*, *Clock trunks routed first on met3 and met4*, *Route of the fixed RTL with the
-budgeted tree*, *Third whole sign-off run*, *Fourth whole sign-off run*, *Fifth whole sign-off run*, *Area recovery of the lane arithmetic*, *Sixth whole sign-off run*.
+budgeted tree*, *Third whole sign-off run*, *Fourth whole sign-off run*, *Fifth whole sign-off run*, *Area recovery of the lane arithmetic*, *Sixth whole sign-off run*, *Seventh whole sign-off run*.
