@@ -84,4 +84,4 @@ check-floorplan: $(RESULTS_DIR)/3_2_scan.odb
 clean-flow:
 	rm -rf $(FLOW_DIR)/results $(FLOW_DIR)/logs $(FLOW_DIR)/reports $(FLOW_DIR)/objects $(KEYS)
 
-include mk/route.mk mk/checks.mk mk/project.mk mk/handoff.mk
+include mk/route.mk mk/checks.mk mk/project.mk mk/bench.mk mk/handoff.mk

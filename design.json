@@ -41,6 +41,9 @@
       "sync": false
     }
   ],
+  "defines": {
+    "REBINNER_TAPS": 4
+  },
   "bench": {
     "top": "rebinner_tb",
     "files": [
@@ -53,14 +56,14 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=gaps",
+      "+test=gaps +ring_period_ns=13.333",
       "+test=load_during_traffic",
       "+test=core_reset",
       "+test=ring_reset",
-      "+test=clamp",
-      "+test=latency_tables",
+      "+test=clamp +ring_period_ns=13.333",
+      "+test=latency_tables +ring_period_ns=13.333",
       "+test=ring_rules",
-      "+test=model",
+      "+test=model +ring_period_ns=13.333",
       "+test=first_ring_edge_in_core_reset"
     ]
   },

@@ -200,8 +200,9 @@ requirements, so it took their limits as the plan states them.
        adder that takes them (34 and 37 bits), with the constant row modulo
        that width, which the RTL does. The sum is then exact for any tap count.
      - ``make check-multiplier``: each shape's words at their adder width
-       against the product, on corner and random operands. The bench at
-       ``TAPS = 2`` and 3 was not run.
+       against the product, on corner and random operands. ``make
+       bench-taps`` (in CI): the testbench at ``TAPS = 2`` and 3 against the
+       model's case for each tap count.
    * - 18
      - Two planned sizes. The Targets table still gave the synthesized
        98,567 cells while Size gave 51,027, and Size named 101,567 cells for

@@ -4,7 +4,7 @@ Rebinner slice: integration notes
 
 The rebinner is hardened flat in sky130hd as the level ``rebinner``, with ten
 SRAM macros of the kit inside it, and the processor places four copies. The die
-is 3,443.56 by 2,162.40 um. The core is inset from it by 9.2 um on the west and
+is 3,381.92 by 2,124.32 um. The core is inset from it by 9.2 um on the west and
 east sides and by 10.88 um on the north and south sides. The outline is fixed.
 Coordinates below are in um from the lower-left corner of the die.
 
@@ -13,24 +13,22 @@ origin must lie on the chip's reserved-track period of 4.6 um in x, so that its
 reserved met4 tracks continue the chip's, and on the chip's met5 strap grid in
 y, so that its supply straps continue the chip's straps.
 
-Measured figures are from the release run of release 1.1 (the fifth whole
-sign-off run, commit e27300d). The sign-off's verdict on it is SIGNOFF PASS,
-the block's own checks pass, and the one open item, the cell count against its
-estimate, is listed in *Darling-RBN rebinner slice*, section Status.
-
-These notes describe release 1.1, which is built from the tag ``release-1.1``.
-The derivative that follows it on the main line is not released. It has a
-smaller outline (die 3,381.92 by 2,124.32 um), its pins moved onto that outline
-(``constraints/pin_order.csv``), and SRAM derates of 35% late and 18% early
-instead of 10%. Its state is given in *Darling-RBN rebinner slice*, and these
-notes will follow it when it is released.
+These notes describe release 2.0. Its measured figures are from the seventh
+whole sign-off run (commit 4294319), whose netlist and flow the release
+keeps, and its state is given in *Darling-RBN rebinner slice*, section
+Status. Figures of
+release 1.1 are from the fifth whole sign-off run (commit e27300d). Release 2.0
+keeps the function, the ports, their order along each edge and the port
+budgets of release 1.1, and every view of the block changes (see Changes since
+release 1.1).
 
 Pins
 ====
 
 Every signal pin sits at the die edge. The table gives the centres of the first
-and last pin of each group along its edge, read from the final database. The
-pin order file of the hand-off gives the exact position of every pin.
+and last pin of each group along its edge, read from the final database, where
+every pin matches its rectangle in the pin order file of the hand-off. That
+file gives the exact position of every pin.
 
 .. list-table::
    :header-rows: 1
@@ -48,13 +46,13 @@ pin order file of the hand-off gives the exact position of every pin.
      - west
      - met3
      - 0.3 by 0.8
-     - y = 980.90 to 1,048.22, pitch 2.04
+     - y = 961.86 to 1,029.18, pitch 2.04
    * - output stream
      - ``out_valid``, ``out_data[31]`` to ``out_data[0]``, south to north
      - east
      - met3
      - 0.3 by 0.8
-     - y = 1,113.50 to 1,178.78, pitch 2.04
+     - y = 1,094.46 to 1,159.74, pitch 2.04
    * - ring clock
      - ``ring_clk``
      - north
@@ -73,21 +71,21 @@ pin order file of the hand-off gives the exact position of every pin.
      - south
      - met4
      - 0.3 by 1.6
-     - x = 1,721.78
+     - x = 1,689.58
    * - reset and test
      - ``scan_in[8]`` to ``scan_in[0]``, ``scan_en``, ``test_mode``,
        ``rst_n``, ``scan_out[8]`` to ``scan_out[0]``, west to east
      - south
      - met2
      - 0.14 by 0.485
-     - x = 1,692.11 to 1,738.11, pitch 2.3
+     - x = 1,659.91 to 1,705.91, pitch 2.3
 
 The size is the width along the edge by the depth into the block. The signals
 themselves are specified in *Rebinner interface*, section Ports. The supply pins
 are the met5 straps described under Power.
 
 The two clock pins are the only signal pins on met4. Each lies on the met4
-track just east of a reserved track (x = 198.26 and 1,720.86), clear of it and
+track just east of a reserved track (x = 198.26 and 1,688.66), clear of it and
 of the block's met4 supply stripes, so that the clock trunk from the pin needs
 no wire below met3. ``clk`` enters the centre channel between banks 1 and 2 of
 the south macro row, with the other south pins around it.
@@ -98,9 +96,41 @@ Clocks
 ``clk`` runs at 75 MHz and ``ring_clk`` at 10 MHz, asynchronous to each other.
 In scan shift both run at 25 MHz. Each clock pin drives one ``clkbuf_16`` in
 the row beside it, the first row for ``clk`` and the last row for ``ring_clk``,
-so each pin sees the input of a ``clkbuf_16``. The ``clk`` tree starts at that
-buffer. ``ring_clk`` then passes two more ``clkbuf_16``, and the second of
-them is the root of its tree, with its lower-left corner at (865.26, 867.68).
+so each pin sees the input of a ``clkbuf_16``. From the ``clk`` buffer two
+``clkinv_16`` carry the clock to the hub of its tree. ``ring_clk`` passes two
+more ``clkbuf_16``, and the second of them is the root of its tree.
+
+.. list-table:: Clock entry cells, lower-left corners in the final database
+   :header-rows: 1
+
+   * - clock
+     - cell
+     - instance
+     - lower-left corner (um)
+   * - ``clk``
+     - ``clkbuf_16``
+     - ``clk_port_buffer``
+     - (1,693.26, 10.88)
+   * - ``clk``
+     - ``clkinv_16``
+     - ``clk_trunk_1``
+     - (1,736.96, 530.40)
+   * - ``clk``
+     - ``clkinv_16``, driving the hub
+     - ``clk_trunk_2``
+     - (1,786.64, 1,058.08)
+   * - ``ring_clk``
+     - ``clkbuf_16``
+     - ``ring_clk_port_buffer``
+     - (202.86, 2,110.72)
+   * - ``ring_clk``
+     - ``clkbuf_16``
+     - ``ring_clk_trunk_1``
+     - (425.96, 1,629.28)
+   * - ``ring_clk``
+     - ``clkbuf_16``, root of the tree
+     - ``ring_clk_trunk_2``
+     - (648.60, 1,398.08)
 
 The targets are an insertion delay of 3.5 ns and a skew of 0.6 ns at the slow
 corner over every ``clk`` sink, SRAM clock pins included, so that the block
@@ -115,18 +145,18 @@ balances with its neighbours. ``ring_clk`` has no insertion target.
      - latest
      - skew
      - insertion delay
-   * - 5,484 register and SRAM clock pins, 20 of them on SRAMs
-     - 2.968 ns
-     - 3.286 ns
-     - 3.451 ns
-     - 0.483 ns
-     - 3.451 ns
+   * - 6,028 register and SRAM clock pins, 20 of them on SRAMs
+     - 2.788 ns
+     - 3.022 ns
+     - 3.358 ns
+     - 0.569 ns
+     - 3.358 ns
 
 These figures come from the project's clock tree check on the flow's
-slow-corner extraction. The insertion delay is 0.049 ns and the skew 0.117 ns
+slow-corner extraction. The insertion delay is 0.142 ns and the skew 0.031 ns
 within its target. The sign-off's own extraction gives the mean arrivals
-below. The block's port registers lie within 0.226 ns of the mean on ``clk``
-(171 registers) and within 0.033 ns on ``ring_clk`` (104 registers) at ss.
+below. The block's port registers lie within 0.194 ns of the mean on ``clk``
+(172 registers) and within 0.137 ns on ``ring_clk`` (106 registers) at ss.
 
 .. list-table:: Mean arrival after the pin, sign-off extraction
    :header-rows: 1
@@ -136,13 +166,13 @@ below. The block's port registers lie within 0.226 ns of the mean on ``clk``
      - tt, 1.80 V, 25 C
      - ff, 1.95 V, -40 C
    * - ``clk``
-     - 3.291 ns
-     - 1.878 ns
-     - 1.279 ns
+     - 3.026 ns
+     - 1.721 ns
+     - 1.170 ns
    * - ``ring_clk``
-     - 2.011 ns
-     - 1.165 ns
-     - 0.788 ns
+     - 2.535 ns
+     - 1.478 ns
+     - 1.012 ns
 
 The port budgets below count from the mean arrival at the block's registers.
 They hold only if the chip's tree brings a neighbour's registers their clock
@@ -216,13 +246,160 @@ The input and output budgets of the two streams and the ring are the
 specification's. The drive, the loads, the budget of ``in_ready`` and the 30%
 of the period given to the scan and test ports are the block's own
 assumptions. Setup is timed with 0.4 ns of uncertainty and hold with 0.05 ns,
-with a derate of 5% on cells and wires and 10% on the SRAMs. The delivered SDC
+with a derate of 5% on cells and wires, and with 35% late and 18% early on the
+SRAM delays (*Rebinner specification*, section SRAM derates). The delivered SDC
 of each mode carries these figures.
 
 The reset pins need no timing relation to either clock. Inside the block the
 path from each reset pin to every register that it reaches is bounded to
 10 ns, which keeps the edge at which a domain leaves reset predictable to one
 cycle.
+
+Port timing of the Liberty views
+--------------------------------
+
+The two Liberty models give the port timing below, read from
+``rebinner_ss.lib`` and ``rebinner_ff.lib``. Their arcs count from the block's
+clock pin, so they contain the block's own clock insertion, which the models
+also state as a clock tree path. Each cell gives the least and the most value
+over the group and over both edges. A clock-to-output value is read from the
+model's table at the load of ``func.sdc`` plus the pin's own capacitance.
+``scan_en`` and ``test_mode`` have no arcs, because ``func.sdc`` holds them by
+case analysis.
+
+.. list-table:: Liberty arcs (ns), hand-off of the seventh whole sign-off run
+   :header-rows: 1
+   :widths: 40 12 24 24
+
+   * - ports
+     - arc
+     - ss, 1.60 V, 100 C
+     - ff, 1.95 V, -40 C
+   * - ``clk``
+     - clock tree path
+     - 2.595 to 3.416
+     - 1.017 to 1.337
+   * - ``ring_clk``
+     - clock tree path
+     - 2.273 to 2.513
+     - 0.908 to 1.004
+   * - ``in_valid``, ``in_data`` (33)
+     - setup
+     - -1.594 to 0.556
+     - -0.680 to 0.085
+   * - ``in_valid``, ``in_data`` (33)
+     - hold
+     - 1.311 to 1.693
+     - 0.590 to 0.701
+   * - ``in_ready``
+     - clock-to-output
+     - 6.248 to 6.446
+     - 2.329 to 2.349
+   * - ``out_valid``, ``out_data`` (33)
+     - clock-to-output
+     - 3.810 to 4.801
+     - 1.440 to 1.728
+   * - ``ring_in``, ``ring_capture``, ``ring_shift``, ``ring_update``
+     - setup
+     - -0.912 to 3.573
+     - -0.453 to 1.080
+   * - ``ring_in``, ``ring_capture``, ``ring_shift``, ``ring_update``
+     - hold
+     - 0.513 to 1.055
+     - 0.278 to 0.493
+   * - ``ring_out``
+     - clock-to-output
+     - 3.651 to 3.675
+     - 1.343 to 1.370
+   * - ``scan_in[7:0]``
+     - setup
+     - -1.787 to -0.519
+     - -0.768 to -0.396
+   * - ``scan_in[7:0]``
+     - hold
+     - 0.694 to 1.816
+     - 0.432 to 0.776
+   * - ``scan_out[7:0]``
+     - clock-to-output
+     - 4.374 to 5.555
+     - 1.621 to 1.985
+   * - ``scan_in[8]``
+     - setup
+     - -0.760 to -0.622
+     - -0.434 to -0.362
+   * - ``scan_in[8]``
+     - hold
+     - 0.893 to 0.920
+     - 0.415 to 0.458
+   * - ``scan_out[8]``
+     - clock-to-output
+     - 5.707 to 5.769
+     - 2.115 to 2.133
+   * - ``rst_n``
+     - setup to ``clk``
+     - -2.944
+     - -1.123
+   * - ``ring_rst_n``
+     - setup to ``ring_clk``
+     - -2.544
+     - -0.968
+
+The read-back of the hand-off times every stream, ring and reset port through
+both models in a wrapper and compares its slack with the block's own timing of
+the same port, both counted from the mean clock arrival. The difference is the
+model's slack less the block's, so a positive figure means that the model shows
+more slack than the block has. No stream or ring port check differs by more
+than 0.25 ns without derates, which is the read-back's bound.
+
+.. list-table:: Read-back differences (ns), hand-off of the seventh whole sign-off run
+   :header-rows: 1
+
+   * - ports and check
+     - ss, nominal
+     - ss, derated
+     - ff, nominal
+     - ff, derated
+   * - ``in_*`` (34), setup
+     - -0.062 to 0.088
+     - -0.210 to 0.511
+     - -0.027 to 0.018
+     - -0.086 to 0.148
+   * - ``in_*`` (34), hold
+     - -0.053 to 0.055
+     - -0.093 to 0.350
+     - -0.017 to 0.022
+     - -0.036 to 0.135
+   * - ``out_*`` (33), setup
+     - -0.081 to -0.056
+     - -0.231 to -0.204
+     - -0.035 to -0.023
+     - -0.094 to -0.081
+   * - ``out_*`` (33), hold
+     - 0.055 to 0.072
+     - -0.094 to -0.077
+     - 0.023 to 0.031
+     - -0.035 to -0.027
+   * - ring ports (5), setup
+     - -0.055 to 0.174
+     - -0.179 to 0.652
+     - -0.031 to 0.029
+     - -0.081 to 0.199
+   * - ring ports (5), hold
+     - -0.184 to 0.042
+     - -0.082 to 0.300
+     - -0.028 to 0.022
+     - -0.027 to 0.118
+   * - ``rst_n``, ``ring_rst_n``, setup
+     - 0.330 to 0.350
+     - 0.341 to 0.366
+     - 0.070 to 0.122
+     - 0.073 to 0.128
+
+``func.sdc`` bounds the reset pins by ``set_max_delay -ignore_clock_latency``
+to their synchronizers, while the models give them a setup arc at the clock
+pin, so the chip must take that bound from the block's own timing and not from
+the models. The derated columns differ more because the models carry no
+on-chip variation (see Not checked at block level).
 
 Resets
 ======
@@ -307,7 +484,7 @@ The block has one supply, ``VDD`` and ``VSS`` at 1.8 V nominal, and its supply
 pins are the chip's met5 straps, which run west to east across it. The block
 draws no other met5 shapes.
 
-.. list-table::
+.. list-table:: Met5 straps in the final database
    :header-rows: 1
 
    * - net
@@ -316,23 +493,30 @@ draws no other met5 shapes.
      - centres
      - extent
    * - ``VDD``
-     - 78
+     - 77
      - 1.6 um
-     - y = 38.08 + 27.2 k, k = 0 to 77
-     - x = 9.20 to 3,434.36
+     - y = 38.08 + 27.2 k, k = 0 to 76
+     - x = 9.20 to 3,372.72
    * - ``VSS``
-     - 79
+     - 77
      - 1.6 um
-     - y = 24.48 + 27.2 k, k = 0 to 78
-     - x = 9.20 to 3,435.16
+     - y = 24.48 + 27.2 k, k = 0 to 76
+     - x = 9.20 to 3,372.72
 
 The width and pitch are the platform's values, taken until the processor fixes
 its own, and the block's straps must then be moved to match. Below met5 the
 block has met4 stripes between the reserved tracks, met1 rails and a ring on
-each macro, all of them its own. The straps stop short of the west and east
-die edges, so the chip's straps continue across those margins to meet them.
-Met5 is the kit's top layer and the block's met4 is not open to the chip, so
-the chip can feed each strap only at the west and east ends of the block.
+each macro, all of them its own. The straps end at the core edge, 9.2 um short
+of the west and east die edges, so the chip's straps continue across those
+margins to meet them. Met5 is the kit's top layer and the block's met4 is not
+open to the chip, so the chip can feed each strap only at the west and east
+ends of the block.
+
+The layout holds 280,232 decap cells (``decap_3`` to ``decap_12``) with about
+11.8 nF of gate capacitance between ``VDD`` and ``VSS``, in every gap of three
+sites or more that diodes and repair cells did not need. The capacitance is
+the final stage's figure from the kit's SPICE netlist (*Rebinner
+specification*, section Power).
 
 The specification allows a static IR drop of 3% on each rail (54 mV at
 1.80 V). The drops of the chip's grid and of the block add, so the limit is
@@ -346,13 +530,13 @@ shared between them.
      - measured
    * - block, from its met5 straps down to the cells and SRAMs
      - 0.5% (9 mV)
-     - 1.18 mV on ``VDD`` (0.065%), 1.12 mV on ``VSS`` (0.062%)
+     - 1.08 mV on ``VDD`` (0.060%), 1.18 mV on ``VSS`` (0.066%)
    * - chip, from its supply down to the block's straps and along them
      - 2.5% (45 mV)
      - not measured at block level
 
 The block's figure is the sign-off's static analysis with every met5 strap
-held at the supply along its whole length, on 162 mW from the workload's
+held at the supply along its whole length, on 160.2 mW from the workload's
 activity at tt, of which 12.9 to 14.2 mW fall on each SRAM. The share leaves
 about seven times the measured drop, because the SRAM power is an estimate.
 The drop along a strap fed only at its ends is estimated at about 15 mV at its
@@ -364,9 +548,9 @@ Reserved met4 tracks
 ====================
 
 Every fifth met4 track of the kit's grid (pitch 0.92 um, offset 0.46 um), at
-x = 0.46 + 4.6 j for j = 0 to 748, is reserved for the chip's north-south
+x = 0.46 + 4.6 j for j = 0 to 735, is reserved for the chip's north-south
 routes. The block keeps a 0.3 um met4 obstruction on each of them, written from
-the kit's track definition (2,147 obstructions in the final database). The
+the kit's track definition (2,136 obstructions in the final database). The
 manufacturability rule check of the run named above found no block met4 shape
 on a reserved track.
 
@@ -383,30 +567,31 @@ reserved track is free over the whole height of the die.
      - x of the reserved tracks
      - tracks
    * - west end, west of bank 0
-     - 0.46 to 235.06
-     - 52
+     - 0.46 to 202.86
+     - 45
    * - centre channel, between banks 1 and 2
-     - 1,684.06 to 1,757.66
+     - 1,656.46 to 1,730.06
      - 17
    * - east end, east of bank 3
-     - 3,211.26 to 3,441.26
-     - 51
+     - 3,183.66 to 3,381.46
+     - 44
 
-The channels between banks 0 and 1 (x = 920.46 to 994.06) and between banks 2
-and 3 (x = 2,447.66 to 2,521.26) hold 17 reserved tracks each, free of block
+The channels between banks 0 and 1 (x = 892.86 to 966.46) and between banks 2
+and 3 (x = 2,420.06 to 2,493.66) hold 17 reserved tracks each, free of block
 wiring except across the tap table and the row table in the spine
-(y = 885.20 to 1,285.70), whose own met4 blocks them. They carry no route
+(y = 866.00 to 1,263.50), whose own met4 blocks them. They carry no route
 across the block. Every other met4 track and the layers met1 to met3 belong
 to the block over its whole area.
 
 The LEF abstract obstructs li1 to met3 over the whole block except one minimum
 spacing around each pin. On met4 it leaves every reserved track open 0.9 um
-wide wherever the block keeps the track free. Over each macro, to 1.5 um beyond
-its north and south edges, and wherever a reserved wire would come within
-0.45 um of a macro's side, the track holds the macro's own met4 and the vias to
-its pins, so it is obstructed there. The obstructions carry the design rule
-width of a minimum wire, so that the chip's router applies the minimum spacing
-to them. Met5 is not obstructed.
+wide wherever the block keeps the track free, and the 106 tracks of the table
+above are open over the whole height. Over each macro, to 1.5 um beyond its
+north and south edges, and wherever a reserved wire would come within 0.45 um
+of a macro's side, the track holds the macro's own met4 and the vias to its
+pins, so it is obstructed there. The obstructions carry the design rule width
+of a minimum wire, so that the chip's router applies the minimum spacing to
+them. Met5 is not obstructed.
 
 Scan
 ====
@@ -430,7 +615,7 @@ netlist of the same run.
      - ``scan_in[0]`` to ``scan_in[7]``
      - ``scan_out[0]`` to ``scan_out[7]``
      - ``clk``
-     - 683 each, 5,464 in all
+     - 751 each, 6,008 in all
    * - 8
      - ``scan_in[8]``
      - ``scan_out[8]``
@@ -463,7 +648,7 @@ has a target of its own. None of them is committed.
      - ``handoff-gds``
      - ``rebinner.gds``
      - the final layout with the kit's cell and SRAM layouts merged in, and
-       filler and tap cells, but no decap cells and no metal density fill
+       filler, tap and decap cells, but no metal density fill
    * - scan netlist
      - ``handoff-netlist``
      - ``rebinner.v``
@@ -525,28 +710,256 @@ has a target of its own. None of them is committed.
 The rule check of the run named above passes: no clock trunk shape lies below
 met3 away from a pin, and the reserved tracks and the padding are clean.
 
+The resolved SDCs refer each budget to the clock pin of the register that the
+sign-off's mean-arrival procedure chose, ``u_sequencer/staged_weights[44]$_DFFE_PP_``
+for ``clk`` and ``u_ring/data_register[38]$_DFFE_PN0P_`` for ``ring_clk``.
+
 Not checked at block level
 ==========================
 
 * Density. The GDS has no metal density fill, and the sign-off's DRC does not
   run the deck's density rules. Fill and its check are left to the chip.
 * SRAM timing. The kit has only a typical view (1.8 V, 25 C) of each SRAM, so
-  the block times them with that view at every corner, derated by 10% either
-  way. The SRAM paths in the setup and hold figures and in both Liberty models
-  are estimates. The view's transition limit of 0.04 ns on address and mask
-  pins is removed, because no cell of the kit meets it.
+  the block times them with that view at every corner. Their delays are
+  derated by 35% late and 18% early, factors taken from the kit's corner views
+  of its other SRAM macro (*Rebinner specification*, section SRAM derates), and
+  their setup and hold times carry no derate. The SRAM paths in the setup and
+  hold figures and in both Liberty models are estimates. The view's transition
+  limit of 0.04 ns on address and mask pins is removed, because no cell of the
+  kit meets it.
 * SRAM antennas. The kit's SRAM LEFs carry no antenna data, so the block's
   antenna repair and check assume a gate area of 0.06 um2 on every SRAM input
   pin. Nets into the SRAMs are checked against that assumption only.
 * SRAM layouts. DRC and LVS take the SRAMs as the kit's black boxes.
 * IR drop. Only static drop was analysed, on estimated SRAM power.
 * Liberty models. ``write_timing_model`` leaves the on-chip variation out,
-  so with the block's own 5% derates the input setup checks read up to
-  0.61 ns more slack through the ss model than on the flat block, and the
-  input hold checks up to 0.15 ns more at ff (the run record of the Liberty
-  views gives the cause). The chip must meet the port budgets at the pins and
-  not count that difference. Without derates the models lie within 0.25 ns of
-  the flat timing at every port.
+  so with the block's own derates the input setup checks read up to
+  0.65 ns more slack through the ss model than on the flat block, and the
+  input hold checks up to 0.14 ns more at ff (record *Liberty views and their
+  read-back* gives the cause). The chip must meet the port budgets at the pins
+  and not count that difference. Without derates the models lie within
+  0.19 ns of the flat timing at every stream and ring port.
 * Scan capture. Only the shift and functional modes are constrained, so a
   capture cycle with ``test_mode`` high and ``scan_en`` low is not timed as a
   mode of its own.
+
+Changes since release 1.1
+=========================
+
+Release 2.0 is a derivative of release 1.1 (record *Area recovery of the lane
+arithmetic*). The lanes leave each product in carry-save form and resolve it in
+the next step's adder, at the same function and latency, which halves the cell
+count, and the outline was sized again from that netlist at 44%. The function,
+the ports, their order along each edge, the clocks and the port budgets are
+those of release 1.1. The chip must place the block again on its new outline,
+connect its pins at their new positions, balance its clocks against the new
+arrivals and redo its timing, power and IR-drop analysis with the new views.
+Every hand-off view changes, so none of release 1.1 may be kept.
+
+Outline
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.1, fifth whole sign-off run
+     - release 2.0, seventh whole sign-off run
+   * - die, width by height
+     - 3,443.56 by 2,162.40 um (7,446,354 um2)
+     - 3,381.92 by 2,124.32 um (7,184,280 um2)
+   * - core, width by height
+     - 3,425.16 by 2,140.64 um (7,332,035 um2)
+     - 3,363.52 by 2,102.56 um (7,072,003 um2)
+   * - side ratio, die and core
+     - 1.592:1 and 1.600:1
+     - 1.592:1 and 1.600:1
+   * - core inset, west and east, north and south
+     - 9.2 um, 10.88 um
+     - 9.2 um, 10.88 um
+   * - rows
+     - 787
+     - 773
+
+The placement rules are unchanged: R0, the origin on the reserved-track period
+of 4.6 um in x and on the strap grid in y.
+
+Pins
+----
+
+Every pin kept its edge, its order, its layer and its size, and every pin of a
+group moved by the same offset. Both facts were checked pin by pin between the
+pin order file of release 1.1 and that of release 2.0. The final database of
+the seventh whole sign-off run matches its pin order file at every pin, and so
+does the floorplan of the rebuild of release 1.1 from its tag. Track numbers in
+the pin order file change with the positions.
+
+.. list-table:: Offset of every pin of a group, release 2.0 less release 1.1
+   :header-rows: 1
+
+   * - group
+     - pins
+     - x (um)
+     - y (um)
+   * - input stream, west
+     - 34
+     - 0
+     - -19.04
+   * - output stream, east
+     - 33
+     - -61.64
+     - -19.04
+   * - ring clock and register ring, north
+     - 7
+     - 0
+     - -38.08
+   * - core clock, reset and test, south
+     - 22
+     - -32.20
+     - 0
+
+The west and east pins keep their place against the middle of the spine, which
+moved south by half the change of height, which is 28 met3 pitches. The east
+pins follow the east edge, which moved 61.64 um west. The north pins keep their
+distance from the west edge and follow the north edge 38.08 um south. The
+south pins moved west by seven reserved-track periods, about half the change of
+width, and stay within the centre channel, so ``clk`` still lies just east of a
+reserved track.
+
+Port timing
+-----------
+
+The port budgets are unchanged, and so is their reference, the mean clock
+arrival at the block's registers. The mean arrivals themselves moved, so the
+chip must balance its tree to the new figures. ``ring_clk`` arrives later
+because the ring segment and its registers now sit in the spine, away from
+the north-west corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1, fifth whole sign-off run
+     - release 2.0, seventh whole sign-off run
+   * - ``clk`` mean arrival at ss, tt, ff
+     - 3.291, 1.878, 1.279 ns
+     - 3.026, 1.721, 1.170 ns
+   * - ``ring_clk`` mean arrival at ss, tt, ff
+     - 2.011, 1.165, 0.788 ns
+     - 2.535, 1.478, 1.012 ns
+   * - ``clk`` port registers from the mean at ss
+     - within 0.226 ns, 171 registers
+     - within 0.194 ns, 172 registers
+   * - ``ring_clk`` port registers from the mean at ss
+     - within 0.033 ns, 104 registers
+     - within 0.137 ns, 106 registers
+   * - ``clk`` insertion delay and skew at ss, clock tree check
+     - 3.451 ns and 0.483 ns
+     - 3.358 ns and 0.569 ns
+   * - read-back, ``in_*``, model less flat, nominal and derated
+     - -0.147 to 0.223 ns, -0.225 to 0.592 ns
+     - -0.062 to 0.088 ns, -0.210 to 0.511 ns
+   * - read-back, ``out_*``, nominal and derated
+     - -0.092 to 0.063 ns, -0.256 to -0.031 ns
+     - -0.081 to 0.072 ns, -0.231 to -0.027 ns
+   * - read-back, ring ports, nominal and derated
+     - -0.132 to 0.132 ns, -0.154 to 0.614 ns
+     - -0.184 to 0.174 ns, -0.179 to 0.652 ns
+   * - read-back, resets, nominal and derated
+     - 0.127 to 0.448 ns, 0.142 to 0.531 ns
+     - 0.070 to 0.350 ns, 0.073 to 0.366 ns
+
+The read-back figures are the least and the most over both corners and both
+checks (record *Liberty views and their read-back*, section Release build, for
+release 1.1). The Liberty arcs of release 2.0 are given under Port budgets.
+Input arcs change with the port buffers, which now stand beside their pins,
+and with the input registers, which are fixed beside those buffers at the west
+edge. Output arcs change with the output registers, which are fixed beside the
+output buffers at the east edge.
+
+SRAM timing
+-----------
+
+Release 1.1 derated the SRAM delays by 10% either way. Release 2.0 derates
+them by 35% late and 18% early, from the kit's corner views of its other SRAM
+macro, in the constraints of both modes and in the delivered SDCs. The SRAM
+paths remain estimates.
+
+Power and supply
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1, fifth whole sign-off run
+     - release 2.0, seventh whole sign-off run
+   * - power at tt on the workload
+     - 161.5 mW
+     - 160.2 mW
+   * - SRAM share of the power
+     - 139.1 mW
+     - 139.1 mW
+   * - ``VDD`` straps
+     - 78, y = 38.08 + 27.2 k, x = 9.20 to 3,434.36
+     - 77, y = 38.08 + 27.2 k, x = 9.20 to 3,372.72
+   * - ``VSS`` straps
+     - 79, y = 24.48 + 27.2 k, x = 9.20 to 3,435.16
+     - 77, y = 24.48 + 27.2 k, x = 9.20 to 3,372.72
+   * - static IR drop, ``VDD`` and ``VSS``
+     - 1.18 mV and 1.12 mV
+     - 1.08 mV and 1.18 mV
+   * - decap cells in the layout
+     - none
+     - 280,232, about 11.8 nF
+
+The straps keep their width, pitch and phase from the die origin, so the chip's
+strap grid needs no change beyond the shorter block. Decap now stays in the
+GDS and in the netlist with supplies, which adds its leakage to the block's
+power and its capacitance to the chip's supply.
+
+Cells and scan
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1, fifth whole sign-off run
+     - release 2.0, seventh whole sign-off run
+   * - synthesized cells, sign-off's size check
+     - 101,567
+     - 51,017
+   * - scan flops on ``clk``
+     - eight chains of 683, 5,464 in all
+     - eight chains of 751, 6,008 in all
+   * - scan flops on ``ring_clk``
+     - 143
+     - 143
+   * - reserved tracks, obstructions
+     - 749 tracks, 2,147 obstructions
+     - 736 tracks, 2,136 obstructions
+   * - reserved tracks free over the whole height
+     - 52, 17 and 51 (120)
+     - 45, 17 and 44 (106)
+   * - ``clk`` pin and its reserved track
+     - x = 1,721.78, track at 1,720.86
+     - x = 1,689.58, track at 1,688.66
+
+The cell count is that of the synthesized netlist without the ten macros.
+
+Views to take again
+-------------------
+
+The chip must replace every view of the block:
+
+* the GDS, which now holds the decap cells,
+* the LEF abstract, for the outline, the pins, the straps and the open
+  reserved tracks,
+* both Liberty models, for the arcs and the clock tree paths,
+* both scan netlists and the scan chain description, for the new netlist and
+  chain lengths,
+* both SPEF files,
+* both SDC files, whose budgets are the same but are resolved on the new
+  database,
+* the pin order file.

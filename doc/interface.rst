@@ -8,8 +8,11 @@ at each end. A register-ring segment on ``ring_clk`` loads the geometry and the
 two interpolation tables and reads status.
 
 The top module is ``rebinner`` with one parameter, ``TAPS``, the radial tap
-count. ``TAPS`` may be 2, 3 or 4. The build uses the default of 4 and never
-overrides it, and an assertion in the top module rejects any other value.
+count. ``TAPS`` may be 2, 3 or 4, and an assertion in the top module rejects
+any other value. Its default is the define ``REBINNER_TAPS``, which the RTL,
+the testbench and the synthesis all read, so one setting selects the tap
+count of the whole build. The build sets it to 4 and never overrides the
+parameter.
 
 Ports
 =====
@@ -428,6 +431,12 @@ within the setup and hold window of a ``clk`` edge, or an acknowledge within
 that of a ``ring_clk`` edge, is taken at the next edge. With the specified
 clocks a register command completes at the fourth ``ring_clk`` edge after its
 update, and a table access at the fourth or fifth.
+
+The handshake is specified for any ratio at which ``ring_clk`` is no faster
+than ``clk``, from 1:1 up, and so is every statement of this section and of
+Resets that involves both clocks. The functional clocks give 1:7.5, and a
+slower ``ring_clk`` stays within the range. With ``ring_clk`` faster than
+``clk`` the behaviour at the ports is not specified.
 
 A completed read loads its data as the response data. A write leaves the
 response data unchanged. A read or write of an unmapped address, and a write to

@@ -308,11 +308,14 @@ from the netlist it loads.
      - 2,102.56 um (773 rows)
    * - die
      - 3,381.92 x 2,124.32 um, 7,184,280 um2
+   * - side ratio
+     - 1.600:1 for the core, 1.592:1 for the die
 
 The die adds 9.2 um to the core on the west and east sides, two reserved-track
 periods, so that the tracks have the same phase from the die and from the core.
-It adds 10.88 um, four rows, on the north and south sides. The outline is that
-of the netlist of commit d33b904. The first outline, 3,443.56 x 2,162.40 um,
+It adds 10.88 um, four rows, on the north and south sides, so the die is
+slightly less elongated than the core. The outline is that of the netlist of
+commit d33b904. The first outline, 3,443.56 x 2,162.40 um,
 was sized the same way from a netlist of 98,567 cells.
 
 A row of four 512x32 macros needs 4 x 683.10 um, three channels of at least
@@ -1028,49 +1031,70 @@ eight tap products of 16 by 16 and one row product of 21 by 16) at 858 to
 eight words. With the windows, the pipeline registers and the rest of the
 lane that gives about 22,500 cells a lane.
 
-.. list-table:: Synthesis by unit (``TAPS = 4``, RTL of commit d33b904)
+Each tap count that the RTL accepts was synthesized with the adopted mapping
+and the build's other settings (record *Trial synthesis at two and three
+taps*). A tap removes two tap products and a word of each radial sum from each
+lane, which is 3,000 to 3,200 cells a lane.
+
+.. list-table:: Synthesis by unit and tap count (cells, with cell area in um2 and the macros left out)
    :header-rows: 1
 
    * - unit
-     - cells
-     - area (um2)
-   * - ``rebin_lane`` x 2, with 26 ``carry_save_multiplier``
-     - 45,047
-     - 383,600
+     - ``TAPS = 2``
+     - ``TAPS = 3``
+     - ``TAPS = 4``, the build
+   * - ``rebin_lane`` x 2, with their ``carry_save_multiplier`` instances
+     - 32,736 (274,614)
+     - 39,088 (329,340)
+     - 45,045 (383,503)
    * - ``read_sequencer``
-     - 2,662
-     - 30,300
+     - 2,536 (27,016)
+     - 2,626 (28,442)
+     - 2,662 (30,271)
    * - ``control_registers``
-     - 1,453
-     - 12,500
+     - 1,459 (12,559)
+     - 1,456 (12,591)
+     - 1,453 (12,617)
    * - ``transpose_buffer``
-     - 636
-     - 10,800
+     - 636 (10,749)
+     - 636 (10,749)
+     - 636 (10,749)
    * - ``ring_segment``
-     - 514
-     - 5,400
+     - 514 (5,503)
+     - 514 (5,503)
+     - 514 (5,503)
    * - ``table_store``
-     - 430
-     - 7,150
+     - 398 (6,157)
+     - 377 (6,503)
+     - 430 (7,142)
    * - ``tile_writer``
-     - 177
-     - 2,210
-   * - top level and wrappers
-     - 108
-     - 1,100
+     - 177 (2,237)
+     - 177 (2,237)
+     - 177 (2,237)
+   * - top level and wrappers, the ten macros included
+     - 110 (1,036)
+     - 110 (1,036)
+     - 110 (1,036)
    * - total
-     - 51,027
-     - 453,100
+     - 38,566 (339,873)
+     - 44,984 (396,402)
+     - 51,027 (453,058)
+   * - latency ``L``
+     - 15
+     - 16
+     - 17
 
-The planned size is 51,027 cells, about a third above the requirements'
-estimate of about 38,000. The estimate holds for products resolved in their
-own step by ripple carry chains, which miss the period at ss by several
-nanoseconds. The first netlist that met the clock mapped every product for
-delay into two-input gates and had 101,567 cells. The present structure keeps
-the full-adder trees compact and moves each carry-propagate addition into the
-step after its product, which halves that count at the same function and
-latency. The locked limits give 76,000 cells as a ceiling of twice the
-estimate.
+Two taps come nearest the requirements' estimate of about 38,000, at 1.5%
+above it. The radial step is a cubic interpolation, which needs four taps,
+and two or three taps would turn it into a linear or quadratic one. The build
+therefore stays at ``TAPS = 4`` with 51,027 cells, about a third above the
+estimate. The estimate holds for products resolved in their own step by ripple
+carry chains, which miss the period at ss by several nanoseconds. The first
+netlist that met the clock mapped every product for delay into two-input gates
+and had 101,567 cells. The present structure keeps the full-adder trees
+compact and moves each carry-propagate addition into the step after its
+product, which halves that count at the same function and latency. The locked
+limits give 76,000 cells as a ceiling of twice the estimate.
 
 Targets
 =======
@@ -1110,7 +1134,7 @@ Targets
      - clean on the routed database
    * - size
      - about 38,000 instances (estimate of the requirements); the planned
-       size is corrected to the synthesized 51,027 of commit d33b904 (see Size)
+       size is corrected to the synthesized 51,027 at ``TAPS = 4`` (see Size)
 
 Verification
 ============
@@ -1120,6 +1144,10 @@ storage order and output order bit-exactly. ``python3 model/rebinner_model.py
 selftest`` checks it against hand-computed cases, and its ``vectors`` command
 writes the cases under ``tests/cases/``. The self-checking testbench is written
 from *Rebinner interface*, independently of the RTL, and has the runs below.
+It reads the tap count from the define ``REBINNER_TAPS``, like the RTL, and
+``make bench-taps`` runs it at two and three taps. The gaps, clamp, latency
+and model runs clock the ring at the core's period (1:1), the lowest ratio for
+which the handshake is specified, and the others at 100 ns.
 
 .. list-table::
    :header-rows: 1
@@ -1139,7 +1167,10 @@ from *Rebinner interface*, independently of the RTL, and has the runs below.
    * - ``+test=ring_reset``
      - ring reset alone, mid-scan, with commands pending
    * - ``+test=clamp``
-     - positions and channels at the edges, row weight 1.0
+     - positions and channels at the edges, row weight 1.0, and a tile in
+       which view weight 0x7fff meets neighbouring views that differ by 1 or
+       2, so that an error of a few units in a view product carries into bit
+       15
    * - ``+test=latency_tables``
      - the same ``L`` with clamped and unclamped first windows
    * - ``+test=ring_rules``

@@ -8,6 +8,10 @@ export DESIGN_NICKNAME = rebinner
 # design
 RTL_FILES ?= $(addprefix $(PROJECT_DIR)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(PROJECT_DIR)/design.json"))["files"]))'))
 export VERILOG_FILES = $(RTL_FILES)
+# the radial tap count is the one define that the RTL, the bench and this flow read from design.json;
+# a trial synthesis overrides it on the command line, in a build folder of its own
+TAPS ?= $(shell python3 -c 'import json; print(json.load(open("$(PROJECT_DIR)/design.json"))["defines"]["REBINNER_TAPS"])')
+export VERILOG_DEFINES = -DREBINNER_TAPS=$(TAPS)
 export SDC_FILE = $(PROJECT_DIR)/constraints/flow.sdc
 export SYNTH_HDL_FRONTEND = slang
 

@@ -16,7 +16,7 @@ TARGET_FIGURES := $(if $(BENCH_LOG),BENCH_LOG=$(BENCH_LOG),REPORT=$(SIGNOFF_REPO
 
 .PHONY: checks check-manufacturability check-clock-tree check-scan check-four-state check-targets
 .PHONY: check-multiplier check-faults fault-manufacturability fault-clock-tree fault-scan fault-four-state
-.PHONY: fault-targets fault-ir-share fault-multiplier fault-route-checks
+.PHONY: fault-targets fault-ir-share fault-multiplier fault-route-checks fault-bench-taps
 
 checks: check-manufacturability check-clock-tree check-scan check-four-state check-multiplier check-targets
 
@@ -53,7 +53,7 @@ check-targets: | $(CHECK_DIR)
 # each one plants a fault in a copy and passes only when its check fails on it for that reason.
 # where the good database already fails, the planted fault must still worsen its own figure.
 check-faults: fault-manufacturability fault-clock-tree fault-scan fault-four-state fault-targets fault-ir-share \
-  fault-multiplier fault-route-checks
+  fault-multiplier fault-route-checks fault-bench-taps
 
 # every rule must count more offenders on the damaged database than on the good one
 fault-manufacturability: | $(FAULT_DIR)
@@ -135,3 +135,15 @@ fault-route-checks: | $(FAULT_DIR)
 	grep -q '^check_trunk_wiring on the damaged database: fail (the damaged database took the wiring' \
 	  $(FAULT_DIR)/route_checks.log
 	@echo "PASS fault route checks: a net without its wires stops both checks"
+
+# the short bench at three taps against its model case with one expected beat zeroed
+fault-bench-taps: | $(FAULT_DIR)
+	rm -rf $(FAULT_DIR)/bench_taps
+	mkdir -p $(FAULT_DIR)/bench_taps/root/tests
+	cp -r tests/cases $(FAULT_DIR)/bench_taps/root/tests/
+	sed -i '2s/.*/00000000/' $(FAULT_DIR)/bench_taps/root/tests/cases/model_case/taps_3/expected.hex
+	! $(MAKE) --no-print-directory bench-taps-3 BENCH_RUNS=model BENCH_DIR=$(FAULT_DIR)/bench_taps \
+	  BENCH_ROOT=$(abspath $(FAULT_DIR))/bench_taps/root > $(FAULT_DIR)/bench_taps.log 2>&1
+	grep -E '^FAIL TAPS 3 test=model' $(FAULT_DIR)/bench_taps.log
+	grep -q '1 beats differ from expected.hex' $(FAULT_DIR)/bench_taps.log
+	@echo "PASS fault bench taps: one wrong expected beat fails the three-tap model run"

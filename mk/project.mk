@@ -6,9 +6,8 @@ SIGNOFF_DIR := build/signoff
 
 .PHONY: model bench mutants early ci signoff
 
-model:
+model: model-check
 	python3 model/rebinner_model.py selftest
-	python3 model/rebinner_model.py check tests/cases/model_case
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_DIR)/bench
@@ -19,7 +18,7 @@ mutants:
 early: $(RESULTS_DIR)/3_2_scan.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS_DIR)/3_2_scan.odb --out $(SIGNOFF_DIR)/early
 
-ci: model mutants check-multiplier ci-place early
+ci: model mutants bench-taps check-multiplier ci-place early
 
 # the whole sign-off: the command on the final database in both modes, its figures recorded in
 # runs/signoff.csv, and beside it the project's own checks and their fault demonstrations, which
@@ -36,4 +35,4 @@ signoff-command:
 	signoff run $(SIGNOFF_CONFIG) --record --out $(SIGNOFF_DIR)/rebinner
 
 own-checks:
-	$(MAKE) -k check-manufacturability check-clock-tree check-scan check-four-state check-multiplier check-faults
+	$(MAKE) -k check-manufacturability check-clock-tree check-scan check-four-state check-multiplier bench-taps check-faults

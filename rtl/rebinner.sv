@@ -1,5 +1,5 @@
 module rebinner #(
-  parameter int TAPS = 4
+  parameter int TAPS = `REBINNER_TAPS
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -418,6 +418,24 @@ design area that OpenROAD reports (cells and macros) and its share of the core.
      - 0
      - 0 router violations, 0 antenna nets; 0 trunk shapes below met3
      - 3.324 mm2 with decap aside
+   * - trial synthesis at ``TAPS = 2``, adopted mapping, build settings otherwise
+     - 38,566 cells
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 0.340 mm2 of cells, macros aside
+   * - trial synthesis at ``TAPS = 3``
+     - 44,984 cells
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 0.396 mm2 of cells, macros aside
 
 The trial route's ECO round (extracted) moved setup to -1.356 ns (TNS -121.0 ns) and hold
 to +0.015 ns at ff, with no router marker and no antenna net left; see *Trial route ECO*.
@@ -433,4 +451,4 @@ behind the SRAM pins*, *Clock tree built by script*, *Outline at RTL freeze*, *R
 *Clock trunks kept on met3 and met4 at global route*,
 *Synthesis mapping and the planned size* (adder map with the delay script), *Clock tree from a
 stage budget*, *Liberty views and their read-back*, *Clock trunks routed first on met3 and met4*, *Route of the fixed RTL with the
-budgeted tree*, *Third whole sign-off run*, *Fourth whole sign-off run*, *Fifth whole sign-off run*, *Area recovery of the lane arithmetic*, *Sixth whole sign-off run*, *Seventh whole sign-off run*.
+budgeted tree*, *Third whole sign-off run*, *Fourth whole sign-off run*, *Fifth whole sign-off run*, *Area recovery of the lane arithmetic*, *Sixth whole sign-off run*, *Seventh whole sign-off run*, *Trial synthesis at two and three taps*.

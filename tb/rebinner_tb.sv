@@ -2,8 +2,10 @@
 
 module rebinner_tb;
 
-  localparam int TAPS = 4;
+  localparam int TAPS = `REBINNER_TAPS;
   localparam int LATENCY = 13 + TAPS;
+  localparam int TAP_WORDS = TAPS / 2 + 1;
+  localparam int RAY_WORDS = TAP_WORDS + 1;
   localparam int BEATS = 2048;
   localparam int SLOTS = 4;
   localparam int RING_POLLS = 64;
@@ -91,6 +93,7 @@ module rebinner_tb;
 
   initial begin
     void'($value$plusargs("period_ns=%f", clk_period));
+    void'($value$plusargs("ring_period_ns=%f", ring_period));
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("max_errors=%d", max_errors));
@@ -321,9 +324,12 @@ module rebinner_tb;
     int low [512];
     int high [512];
     int floor [512];
-    int word [4];
-    int start [4];
-    int best [4];
+    int word [RAY_WORDS];
+    int start [RAY_WORDS];
+    int best [RAY_WORDS];
+    int version [RAY_WORDS];
+    int combinations;
+    int rest;
     int mismatches;
     int printed;
     int m;
@@ -331,7 +337,8 @@ module rebinner_tb;
     int k;
     bit unknown;
     bit matched;
-    bit have_first;
+    logic [31:0] tap [3];
+    logic [31:0] row;
     logic [31:0] expected;
     logic [31:0] first_expected;
     geometry_version_t geometry;
@@ -349,12 +356,12 @@ module rebinner_tb;
       m = b >> 8;
       r = (b >> 2) & 63;
       k = b & 3;
-      word[0] = 4 * r;
-      word[1] = 4 * r + 1;
-      word[2] = 4 * r + 2;
-      word[3] = 256 + 4 * r + k;
+      for (int i = 0; i < TAP_WORDS; i++)
+        word[i] = 4 * r + i;
+      word[TAP_WORDS] = 256 + 4 * r + k;
       unknown = 1'b0;
-      for (int i = 0; i < 4; i++) begin
+      combinations = 1;
+      for (int i = 0; i < RAY_WORDS; i++) begin
         start[i] = floor[word[i]];
         best[i] = high[word[i]];
         if (high[word[i]] > start[i])
@@ -362,37 +369,38 @@ module rebinner_tb;
         for (int v = start[i]; v <= high[word[i]]; v++)
           if (!table_history[word[i]][v].known)
             unknown = 1'b1;
+        combinations = combinations * (high[word[i]] - start[i] + 1);
       end
       if (unknown)
         continue;
+
+      // every mix of the versions the reads can see
       matched = 1'b0;
-      have_first = 1'b0;
       first_expected = 32'd0;
-      for (int i0 = start[0]; i0 <= high[word[0]]; i0++)
-        for (int i1 = start[1]; i1 <= high[word[1]]; i1++)
-          for (int i2 = start[2]; i2 <= high[word[2]]; i2++)
-            for (int i3 = start[3]; i3 <= high[word[3]]; i3++) begin
-              expected[15:0] = 16'(model_lane(slot, 2 * m, table_history[word[0]][i0].value,
-                                              table_history[word[1]][i1].value, table_history[word[2]][i2].value,
-                                              table_history[word[3]][i3].value));
-              expected[31:16] = 16'(model_lane(slot, 2 * m + 1, table_history[word[0]][i0].value,
-                                               table_history[word[1]][i1].value, table_history[word[2]][i2].value,
-                                               table_history[word[3]][i3].value));
-              if (!have_first) begin
-                first_expected = expected;
-                have_first = 1'b1;
-              end
-              if (expected === got_beats[slot][b]) begin
-                if (!matched || i0 < best[0]) best[0] = i0;
-                if (!matched || i1 < best[1]) best[1] = i1;
-                if (!matched || i2 < best[2]) best[2] = i2;
-                if (!matched || i3 < best[3]) best[3] = i3;
-                matched = 1'b1;
-              end
-            end
+      for (int n = 0; n < combinations; n++) begin
+        rest = n;
+        for (int i = 0; i < RAY_WORDS; i++) begin
+          version[i] = start[i] + rest % (high[word[i]] - start[i] + 1);
+          rest = rest / (high[word[i]] - start[i] + 1);
+        end
+        tap[2] = 32'd0;
+        for (int i = 0; i < TAP_WORDS; i++)
+          tap[i] = table_history[word[i]][version[i]].value;
+        row = table_history[word[TAP_WORDS]][version[TAP_WORDS]].value;
+        expected[15:0] = 16'(model_lane(slot, 2 * m, tap[0], tap[1], tap[2], row));
+        expected[31:16] = 16'(model_lane(slot, 2 * m + 1, tap[0], tap[1], tap[2], row));
+        if (n == 0)
+          first_expected = expected;
+        if (expected === got_beats[slot][b]) begin
+          for (int i = 0; i < RAY_WORDS; i++)
+            if (!matched || version[i] < best[i])
+              best[i] = version[i];
+          matched = 1'b1;
+        end
+      end
       if (matched) begin
         checked++;
-        for (int i = 0; i < 4; i++)
+        for (int i = 0; i < RAY_WORDS; i++)
           floor[word[i]] = best[i];
       end else begin
         mismatches++;
@@ -400,28 +408,30 @@ module rebinner_tb;
           printed++;
           $display("  beat %0d (angle pair %0d, ray %0d, row %0d): expected %08h, got %08h", b, m, r, k,
                    first_expected, got_beats[slot][b]);
-          for (int i = 0; i < 4; i++)
+          for (int i = 0; i < RAY_WORDS; i++)
             for (int v = 0; v < table_history[word[i]].size(); v++)
               if (table_history[word[i]][v].t_max > t_last - 4 * BEATS && table_history[word[i]][v].t_min < t_last + 2 * BEATS)
                 $display("    word %03h version %0d = %08h, lands %0d to %0d cycles after the last beat%s", word[i], v,
                          table_history[word[i]][v].value, table_history[word[i]][v].t_min - t_last,
                          table_history[word[i]][v].t_max - t_last, v < start[i] ? " (excluded by earlier reads)" : "");
           // fields of the tap words that explain the beat
-          for (int mix = 0; mix < 32; mix++) begin
-            logic [31:0] tap [3];
+          row = table_history[word[TAP_WORDS]][high[word[TAP_WORDS]]].value;
+          for (int mix = 0; mix < (1 << (TAPS + 1)); mix++) begin
             logic [31:0] older [3];
             logic [31:0] newer [3];
-            for (int i = 0; i < 3; i++) begin
+            older[2] = 32'd0;
+            newer[2] = 32'd0;
+            for (int i = 0; i < TAP_WORDS; i++) begin
               older[i] = table_history[word[i]][low[word[i]]].value;
               newer[i] = table_history[word[i]][high[word[i]]].value;
             end
             tap[0] = {mix[1] ? newer[0][31:16] : older[0][31:16], 8'd0, mix[0] ? newer[0][7:0] : older[0][7:0]};
             tap[1] = {mix[3] ? newer[1][31:16] : older[1][31:16], mix[2] ? newer[1][15:0] : older[1][15:0]};
             tap[2] = {16'd0, mix[4] ? newer[2][15:0] : older[2][15:0]};
-            expected[15:0] = 16'(model_lane(slot, 2 * m, tap[0], tap[1], tap[2], table_history[word[3]][high[word[3]]].value));
-            expected[31:16] = 16'(model_lane(slot, 2 * m + 1, tap[0], tap[1], tap[2], table_history[word[3]][high[word[3]]].value));
+            expected[15:0] = 16'(model_lane(slot, 2 * m, tap[0], tap[1], tap[2], row));
+            expected[31:16] = 16'(model_lane(slot, 2 * m + 1, tap[0], tap[1], tap[2], row));
             if (expected === got_beats[slot][b])
-              $display("    matches with fields from the new words in mask %05b (c0, w0, w1, w2, w3 from bit 0)", mix);
+              $display("    matches with fields from the new words in mask %0b (c0 in bit 0, w_j in bit j + 1)", mix);
           end
         end
       end
@@ -517,6 +527,7 @@ module rebinner_tb;
   int     long_stall_cycles = 0;
   int     data_mode = 0;
   logic [31:0] file_input [BEATS];
+  int          carry_samples [64][4];
 
   logic        drive_valid = 1'b0;
   logic [31:0] drive_data = 32'd0;
@@ -551,9 +562,32 @@ module rebinner_tb;
     endcase
   endfunction
 
+  // adjacent views differ by 1 or 2 modulo 32768, so a view product at weight 0x7fff leaves 0x7ffe,
+  // 0x7fff, 1 or 2 in its low 15 bits, and an error of a few units carries into bit 15
+  function automatic int carry_sample(int previous);
+    int next;
+    next = previous + (random_range(0, 1) == 1 ? 1 : -1) * random_range(1, 2) + 32768 * random_range(-1, 1);
+    if (next > 32767)
+      next = next - 65536;
+    if (next < -32768)
+      next = next + 65536;
+    return next;
+  endfunction
+
   function automatic logic [31:0] next_beat_data();
+    int view;
+    int channel;
+    int pair;
     if (data_mode == 2)
       return file_input[in_beat];
+    if (data_mode == 3) begin
+      view = in_beat >> 7;
+      channel = (in_beat >> 1) & 63;
+      pair = in_beat & 1;
+      for (int q = 2 * pair; q < 2 * pair + 2; q++)
+        carry_samples[channel][q] = (view == 0) ? random_range(-32768, 32767) : carry_sample(carry_samples[channel][q]);
+      return {16'(carry_samples[channel][2 * pair + 1]), 16'(carry_samples[channel][2 * pair])};
+    end
     if (data_mode == 1 && random_range(0, 3) != 0)
       return {make_sample(), make_sample()};
     return random32();
@@ -1121,7 +1155,7 @@ module rebinner_tb;
   function automatic void random_tables();
     int first;
     for (int r = 0; r < 64; r++) begin
-      first = r - 2 + random_range(-3, 3);
+      first = r - TAPS / 2 + random_range(-3, 3);
       if (random_range(0, 15) == 0)
         first = random_range(-128, 127);
       tap_image[4 * r] = {16'(random_range(-4000, 20000)), 8'(random32()), 8'(first)};
@@ -1134,10 +1168,10 @@ module rebinner_tb;
     end
   endfunction
 
-  // tap word 3 holds no weight used at four taps, so it is not loaded
+  // tap words past the last weight in use are not loaded
   task automatic load_tables(int rays);
     for (int r = 0; r < rays; r++)
-      for (int w = 0; w < 3; w++)
+      for (int w = 0; w < TAP_WORDS; w++)
         ring_write(10'(4 * r + w), tap_image[4 * r + w]);
     for (int i = 0; i < 4 * rays; i++)
       ring_write(10'(256 + i), row_image[i]);
@@ -1182,7 +1216,7 @@ module rebinner_tb;
   // runs
   task automatic run_workload();
     random_tables();
-    tap_image[4 * 63] = {16'h2000, 8'h00, 8'd61};
+    tap_image[4 * 63] = {16'h2000, 8'h00, 8'(65 - TAPS)};
     tap_image[4 * 63 + 1] = {16'h1800, 16'h1000};
     tap_image[4 * 63 + 2] = {16'h0000, 16'h3000};
     row_image[4 * 63 + 3] = {16'h4000, 14'd0, 2'd2};
@@ -1223,6 +1257,7 @@ module rebinner_tb;
     int skew;
     bit row;
     longint expected_update;
+    longint update_slack;
     random_tables();
     load_tables(PARTIAL_RAYS);
     random_geometry();
@@ -1233,8 +1268,8 @@ module rebinner_tb;
     // new tables for rays 0 to 7 and a new geometry, with tiles streaming
     for (int r = 0; r < 8; r++) begin
       ring_write(10'(4 * r), {16'(random_range(-4000, 20000)), 8'(random32()), 8'(random_range(-4, 10))});
-      ring_write(10'(4 * r + 1), random32());
-      ring_write(10'(4 * r + 2), random32());
+      for (int w = 1; w < TAP_WORDS; w++)
+        ring_write(10'(4 * r + w), random32());
     end
     for (int i = 0; i < 32; i++)
       ring_write(10'(256 + i), random32());
@@ -1245,6 +1280,8 @@ module rebinner_tb;
     // single words timed against the lane reads of the same word
     // with the ring idle, a write posted at a falling ring_clk edge updates 46.5 ring periods later.
     // the lanes read each word once in 256 cycles, so a skew swept from -L meets one read per table.
+    // update_cycle is taken half a ring period ahead of the update edge.
+    update_slack = longint'($ceil(ring_period / (2.0 * clk_period))) + 4;
     for (int i = 0; i < 2 * TIMED_SKEWS; i++) begin
       row = i < TIMED_SKEWS;
       skew = i % TIMED_SKEWS - LATENCY;
@@ -1253,9 +1290,9 @@ module rebinner_tb;
         @(negedge ring_clk);
         expected_update = cycle + longint'($floor(($realtime + 46.5 * ring_period - last_clk_rise) / clk_period));
         address = int'(expected_update + skew - tile_ends[tile_ends.size() - 1]) & 255;
-      end while (address >= 4 * PARTIAL_RAYS || (!row && address % 4 == 3));
+      end while (address >= 4 * PARTIAL_RAYS || (!row && address % 4 >= TAP_WORDS));
       ring_write(row ? 10'(256 + address) : 10'(address), random32());
-      if (update_cycle > expected_update || update_cycle + 8 <= expected_update)
+      if (update_cycle > expected_update || update_cycle + update_slack <= expected_update)
         fail($sformatf("timed write to word %0d updated after edge %0d, planned for edge %0d", address, update_cycle,
                        expected_update));
     end
@@ -1422,8 +1459,8 @@ module rebinner_tb;
 
   task automatic run_clamp();
     random_tables();
-    tap_image[0] = {16'h2000, 8'h00, 8'hfe};
-    tap_image[4] = {16'h1000, 8'h00, 8'd61};
+    tap_image[0] = {16'h2000, 8'h00, 8'(-(TAPS / 2))};
+    tap_image[4] = {16'h1000, 8'h00, 8'(65 - TAPS)};
     tap_image[8] = {16'h4000, 8'h00, 8'h80};
     tap_image[12] = {16'h4000, 8'h00, 8'h7f};
     tap_image[16] = {16'h7fff, 8'hff, 8'hff};
@@ -1453,12 +1490,20 @@ module rebinner_tb;
     wait_tiles_checked(4);
     if (saturated_high == 0 || saturated_low == 0)
       fail($sformatf("saturation seen %0d times high and %0d times low", saturated_high, saturated_low));
-    finish_run(4, PARTIAL_PERCENT);
+
+    // view sums on the edge of a carry into bit 15
+    drain_stream();
+    load_geometry(32'h0000_ffff, DEFAULT_ANGLE_STEP, 0);
+    ring_settle();
+    data_mode = 3;
+    stream_tiles(1);
+    wait_tiles_checked(5);
+    finish_run(5, PARTIAL_PERCENT);
   endtask
 
   task automatic run_latency_tables();
     random_tables();
-    tap_image[0] = {16'h3000, 8'h00, 8'hfd};
+    tap_image[0] = {16'h3000, 8'h00, 8'(1 - TAPS)};
     load_tables(PARTIAL_RAYS);
     random_geometry();
     ring_settle();
@@ -1474,7 +1519,7 @@ module rebinner_tb;
     stream_tiles(2);
     wait_tiles_checked(4);
     drain_stream();
-    ring_write(10'h000, {16'h2000, 8'h00, 8'd62});
+    ring_write(10'h000, {16'h2000, 8'h00, 8'(64 - TAPS / 2)});
     ring_settle();
     first_beat_stall = 0;
     stream_tiles(2);
@@ -1534,7 +1579,10 @@ module rebinner_tb;
         @(negedge ring_clk);
     end
     ring_read(CONFIG);
-    if (late_acknowledges_checked - late_before < 2)
+
+    // a table read is acknowledged at the eighth clk edge, which only a ring period shorter than
+    // eight clk periods can see after its first edge
+    if (ring_period < 8.0 * clk_period && late_acknowledges_checked - late_before < 2)
       fail($sformatf("%0d of 6 table reads acknowledged after the first ring edge, at least 2 expected",
                      late_acknowledges_checked - late_before));
 
@@ -1727,6 +1775,7 @@ module rebinner_tb;
     logic [43:0] got;
     realtime update_rise;
     realtime release_rise;
+    bit planned;
     @(posedge clk);
     #2.0;
     rst_n = 1'b0;
@@ -1738,20 +1787,37 @@ module rebinner_tb;
     if (got !== {model_last_address, model_response, RESPONSE_BUSY})
       fail($sformatf("%s: capture in reset %011h, expected %011h", what, got,
                      {model_last_address, model_response, RESPONSE_BUSY}));
-    do begin
-      @(negedge ring_clk);
-      ring_drive(1'b0, 1'b0, 1'b0, 1'b0);
-      update_rise = $realtime + ring_period / 2.0;
+    @(negedge ring_clk);
+    ring_drive(1'b0, 1'b0, 1'b0, 1'b0);
+
+    // update edge and release edge
+    // rst_n rises 1.5 clk periods before the release edge, so with a fast ring_clk the update edge is
+    // planned some ring edges ahead
+    update_rise = $realtime + ring_period / 2.0 - ring_period;
+    planned = 1'b0;
+    while (!planned) begin
+      update_rise = update_rise + ring_period;
       release_rise = last_clk_rise;
       while (release_rise + clk_rise_period < update_rise - 2.0)
         release_rise = release_rise + clk_rise_period;
-    end while (update_rise - release_rise > clk_rise_period - 2.0);
-    ring_drive(1'b0, 1'b0, 1'b1, 1'b0);
-    update_cycle = cycle;
-    #(release_rise - 1.5 * clk_rise_period - $realtime);
-    rst_n = 1'b1;
-    core_up_from = cycle + 2;
-    model_core_reset();
+      planned = update_rise - release_rise <= clk_rise_period - 2.0
+             && release_rise - 1.5 * clk_rise_period >= $realtime;
+    end
+
+    fork
+      begin
+        #(release_rise - 1.5 * clk_rise_period - $realtime);
+        rst_n = 1'b1;
+        core_up_from = cycle + 2;
+        model_core_reset();
+      end
+      begin
+        while ($realtime < update_rise - 0.75 * ring_period)
+          @(negedge ring_clk);
+        ring_drive(1'b0, 1'b0, 1'b1, 1'b0);
+        update_cycle = cycle;
+      end
+    join
     @(negedge ring_clk);
     ring_drive(1'b0, 1'b0, 1'b0, 1'b0);
     note_update_edge();
@@ -1809,6 +1875,8 @@ module rebinner_tb;
   logic [31:0] file_geometry [3];
 
   task automatic run_model();
+    string case_folder;
+    case_folder = $sformatf("tests/cases/model_case/taps_%0d", TAPS);
     for (int i = 0; i < BEATS; i++) begin
       file_input[i] = 32'hdead_0000 | i;
       file_expected[i] = 32'hdead_0000 | i;
@@ -1820,14 +1888,14 @@ module rebinner_tb;
     file_geometry[0] = 32'hdead_0000;
     file_geometry[1] = 32'hdead_0001;
     file_geometry[2] = 32'hdead_0002;
-    $readmemh("tests/cases/model_case/input.hex", file_input);
-    $readmemh("tests/cases/model_case/expected.hex", file_expected);
-    $readmemh("tests/cases/model_case/tap_table.hex", tap_image);
-    $readmemh("tests/cases/model_case/row_table.hex", row_image);
-    $readmemh("tests/cases/model_case/geometry.hex", file_geometry);
+    $readmemh({case_folder, "/input.hex"}, file_input);
+    $readmemh({case_folder, "/expected.hex"}, file_expected);
+    $readmemh({case_folder, "/tap_table.hex"}, tap_image);
+    $readmemh({case_folder, "/row_table.hex"}, row_image);
+    $readmemh({case_folder, "/geometry.hex"}, file_geometry);
     if (file_input[BEATS - 1] == (32'hdead_0000 | (BEATS - 1)) || file_expected[BEATS - 1] == (32'hdead_0000 | (BEATS - 1))
         || tap_image[255] == 32'hdead_00ff || row_image[255] == 32'hdead_00ff || file_geometry[2] == 32'hdead_0002) begin
-      fail("model vectors in tests/cases/model_case are missing or short");
+      fail($sformatf("model vectors in %s are missing or short", case_folder));
       finish_run(0, 0);
     end
     load_tables(64);
