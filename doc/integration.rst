@@ -13,10 +13,9 @@ origin must lie on the chip's reserved-track period of 4.6 um in x, so that its
 reserved met4 tracks continue the chip's, and on the chip's met5 strap grid in
 y, so that its supply straps continue the chip's straps.
 
-These notes describe release 2.0. Its measured figures are from the seventh
-whole sign-off run (commit 4294319), whose netlist and flow the release
-keeps, and its state is given in *Darling-RBN rebinner slice*, section
-Status. Figures of
+These notes describe release 2.0. Its measured figures are from the eighth
+whole sign-off run (commit e33b163), the release run, whose verdict was
+SIGNOFF PASS (*Darling-RBN rebinner slice*, section Status). Figures of
 release 1.1 are from the fifth whole sign-off run (commit e27300d). Release 2.0
 keeps the function, the ports, their order along each edge and the port
 budgets of release 1.1, and every view of the block changes (see Changes since
@@ -267,7 +266,7 @@ model's table at the load of ``func.sdc`` plus the pin's own capacitance.
 ``scan_en`` and ``test_mode`` have no arcs, because ``func.sdc`` holds them by
 case analysis.
 
-.. list-table:: Liberty arcs (ns), hand-off of the seventh whole sign-off run
+.. list-table:: Liberty arcs (ns), hand-off of the eighth whole sign-off run
    :header-rows: 1
    :widths: 40 12 24 24
 
@@ -351,7 +350,7 @@ model's slack less the block's, so a positive figure means that the model shows
 more slack than the block has. No stream or ring port check differs by more
 than 0.25 ns without derates, which is the read-back's bound.
 
-.. list-table:: Read-back differences (ns), hand-off of the seventh whole sign-off run
+.. list-table:: Read-back differences (ns), hand-off of the eighth whole sign-off run
    :header-rows: 1
 
    * - ports and check
@@ -764,7 +763,7 @@ Outline
 
    * - item
      - release 1.1, fifth whole sign-off run
-     - release 2.0, seventh whole sign-off run
+     - release 2.0, eighth whole sign-off run
    * - die, width by height
      - 3,443.56 by 2,162.40 um (7,446,354 um2)
      - 3,381.92 by 2,124.32 um (7,184,280 um2)
@@ -790,7 +789,7 @@ Pins
 Every pin kept its edge, its order, its layer and its size, and every pin of a
 group moved by the same offset. Both facts were checked pin by pin between the
 pin order file of release 1.1 and that of release 2.0. The final database of
-the seventh whole sign-off run matches its pin order file at every pin, and so
+the eighth whole sign-off run matches its pin order file at every pin, and so
 does the floorplan of the rebuild of release 1.1 from its tag. Track numbers in
 the pin order file change with the positions.
 
@@ -840,7 +839,7 @@ the north-west corner.
 
    * - figure
      - release 1.1, fifth whole sign-off run
-     - release 2.0, seventh whole sign-off run
+     - release 2.0, eighth whole sign-off run
    * - ``clk`` mean arrival at ss, tt, ff
      - 3.291, 1.878, 1.279 ns
      - 3.026, 1.721, 1.170 ns
@@ -877,6 +876,131 @@ and with the input registers, which are fixed beside those buffers at the west
 edge. Output arcs change with the output registers, which are fixed beside the
 output buffers at the east edge.
 
+The Liberty arcs of the two releases are compared below, each cell giving the
+least and the most value over the group and both edges. Release 1.1's views
+were written again from the rebuild of release 1.1 from its tag, whose final
+stage gave the fifth run's design area and slack (record *Eighth whole sign-off
+run*, section Release 1.1 from its tag). Both sets count from the clock pin.
+The input arcs of the west stream spread much less, because every input
+register now sits beside its port buffer (setup at ss from -2.736 to 2.143 ns
+in release 1.1, -1.594 to 0.556 ns now), and the latest clock-to-output of the
+east stream at ss fell from 6.282 to 4.801 ns. The tree path of ``ring_clk`` is longer
+(2.273 to 2.513 ns at ss against 1.799 to 1.937 ns), since the ring segment
+now sits in the spine. The chip's timing of every port
+must be done again with the new views.
+
+.. list-table:: Liberty arcs (ns), release 1.1 against release 2.0
+   :header-rows: 1
+
+   * - ports
+     - arc
+     - ss, release 1.1
+     - ss, release 2.0
+     - ff, release 1.1
+     - ff, release 2.0
+   * - ``clk``
+     - clock tree path
+     - 2.866 to 3.652
+     - 2.595 to 3.416
+     - 1.111 to 1.408
+     - 1.017 to 1.337
+   * - ``ring_clk``
+     - clock tree path
+     - 1.799 to 1.937
+     - 2.273 to 2.513
+     - 0.712 to 0.763
+     - 0.908 to 1.004
+   * - ``in_valid``, ``in_data``
+     - setup
+     - -2.736 to 2.143
+     - -1.594 to 0.556
+     - -1.082 to 0.405
+     - -0.680 to 0.085
+   * - ``in_valid``, ``in_data``
+     - hold
+     - 0.742 to 2.834
+     - 1.311 to 1.693
+     - 0.484 to 1.103
+     - 0.590 to 0.701
+   * - ``in_ready``
+     - clock-to-output
+     - 6.089 to 6.121
+     - 6.248 to 6.446
+     - 2.218 to 2.255
+     - 2.329 to 2.349
+   * - ``out_valid``, ``out_data``
+     - clock-to-output
+     - 4.244 to 6.282
+     - 3.810 to 4.801
+     - 1.587 to 2.293
+     - 1.440 to 1.728
+   * - ``ring_in``, ``ring_capture``, ``ring_shift``, ``ring_update``
+     - setup
+     - -0.024 to 5.044
+     - -0.912 to 3.573
+     - -0.148 to 1.588
+     - -0.453 to 1.080
+   * - ``ring_in``, ``ring_capture``, ``ring_shift``, ``ring_update``
+     - hold
+     - -1.085 to 0.160
+     - 0.513 to 1.055
+     - -0.266 to 0.181
+     - 0.278 to 0.493
+   * - ``ring_out``
+     - clock-to-output
+     - 5.003 to 5.076
+     - 3.651 to 3.675
+     - 1.831 to 1.841
+     - 1.343 to 1.370
+   * - ``scan_in[7:0]``
+     - setup
+     - -2.106 to -1.404
+     - -1.787 to -0.519
+     - -0.882 to -0.612
+     - -0.768 to -0.396
+   * - ``scan_in[7:0]``
+     - hold
+     - 1.502 to 2.134
+     - 0.694 to 1.816
+     - 0.640 to 0.891
+     - 0.432 to 0.776
+   * - ``scan_out[7:0]``
+     - clock-to-output
+     - 4.872 to 5.874
+     - 4.374 to 5.555
+     - 1.795 to 2.097
+     - 1.621 to 1.985
+   * - ``scan_in[8]``
+     - setup
+     - -0.309 to -0.074
+     - -0.760 to -0.622
+     - -0.209 to -0.112
+     - -0.434 to -0.362
+   * - ``scan_in[8]``
+     - hold
+     - 0.378 to 0.447
+     - 0.893 to 0.920
+     - 0.166 to 0.234
+     - 0.415 to 0.458
+   * - ``scan_out[8]``
+     - clock-to-output
+     - 4.839 to 4.940
+     - 5.707 to 5.769
+     - 1.705 to 1.719
+     - 2.115 to 2.133
+   * - ``rst_n``
+     - setup
+     - -2.713
+     - -2.944
+     - -1.050
+     - -1.123
+   * - ``ring_rst_n``
+     - setup
+     - -0.692
+     - -2.544
+     - -0.278
+     - -0.968
+
 SRAM timing
 -----------
 
@@ -893,7 +1017,7 @@ Power and supply
 
    * - figure
      - release 1.1, fifth whole sign-off run
-     - release 2.0, seventh whole sign-off run
+     - release 2.0, eighth whole sign-off run
    * - power at tt on the workload
      - 161.5 mW
      - 160.2 mW
@@ -926,7 +1050,7 @@ Cells and scan
 
    * - figure
      - release 1.1, fifth whole sign-off run
-     - release 2.0, seventh whole sign-off run
+     - release 2.0, eighth whole sign-off run
    * - synthesized cells, sign-off's size check
      - 101,567
      - 51,017

@@ -436,13 +436,23 @@ design area that OpenROAD reports (cells and macros) and its share of the core.
      -
      -
      - 0.396 mm2 of cells, macros aside
+   * - eighth whole sign-off run, release 2.0: clean checkout of e33b163, empty build folder, one
+       command of 83 minutes, SIGNOFF PASS, ``--release`` PASS
+     - 51,027 cells
+     - synthesis to GDS, sign-off in both modes, hand-off views
+     - +0.179 (sign-off); +0.045 (flow constraints)
+     - 0
+     - +0.065
+     - 0
+     - 0 router violations, 0 antenna nets; 0 trunk shapes below met3
+     - 3.324 mm2 with decap aside
 
 The trial route's ECO round (extracted) moved setup to -1.356 ns (TNS -121.0 ns) and hold
 to +0.015 ns at ff, with no router marker and no antenna net left; see *Trial route ECO*.
 
 ``runs/signoff.csv`` holds the figures that ``signoff run signoff/rebinner.toml --record`` wrote in
-the seventh whole sign-off run (commit 4294319), equal to those of the sixth; it is generated and
-not edited.
+the eighth whole sign-off run (commit e33b163), equal to those of the sixth and seventh; it is
+generated and not edited.
 
 Records: *Synthesis mapping and the planned size*, *First placement of the full RTL*,
 *Clock tree on the placed design*, *Global route of the clock tree database*, *Trial route of the first placement*, *Registers
@@ -451,4 +461,4 @@ behind the SRAM pins*, *Clock tree built by script*, *Outline at RTL freeze*, *R
 *Clock trunks kept on met3 and met4 at global route*,
 *Synthesis mapping and the planned size* (adder map with the delay script), *Clock tree from a
 stage budget*, *Liberty views and their read-back*, *Clock trunks routed first on met3 and met4*, *Route of the fixed RTL with the
-budgeted tree*, *Third whole sign-off run*, *Fourth whole sign-off run*, *Fifth whole sign-off run*, *Area recovery of the lane arithmetic*, *Sixth whole sign-off run*, *Seventh whole sign-off run*, *Trial synthesis at two and three taps*.
+budgeted tree*, *Third whole sign-off run*, *Fourth whole sign-off run*, *Fifth whole sign-off run*, *Area recovery of the lane arithmetic*, *Sixth whole sign-off run*, *Seventh whole sign-off run*, *Trial synthesis at two and three taps*, *Eighth whole sign-off run*.
