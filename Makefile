@@ -55,18 +55,24 @@ endef
 
 SDC_FILES := constraints/flow.sdc constraints/func.sdc
 
-$(eval $(call stage,floorplan,floorplan,synth,2_1_floorplan.odb))
+$(eval $(call stage,floorplan,floorplan,synth,2_1_floorplan.odb,flow/outline.tcl))
 $(eval $(call stage,macros,macros,floorplan,2_2_macros.odb))
 $(eval $(call stage,pins,pins,macros,2_3_pins.odb,scripts/reserved_tracks.tcl constraints/pin_order.csv))
 $(eval $(call stage,tapcells,tapcells,pins,2_4_tapcells.odb))
 $(eval $(call stage,pdn,pdn,tapcells,2_5_pdn.odb))
 $(eval $(call stage,reserved,reserved_tracks,pdn,2_6_reserved.odb))
 $(eval $(call stage,global_place,global_place,reserved,3_1_global_place.odb,flow/padding.tcl flow/drivers.tcl flow/blocked_boxes.tcl $(SDC_FILES)))
-$(eval $(call stage,scan,scan_chains,global_place,3_2_scan.odb))
+$(eval $(call stage,scan,scan_chains,global_place,3_2_scan.odb,flow/padding.tcl flow/drivers.tcl flow/blocked_boxes.tcl))
 $(eval $(call stage,repair,repair,scan,3_3_repair.odb,flow/padding.tcl flow/drivers.tcl flow/blocked_boxes.tcl flow/sram_drivers.tcl))
 $(eval $(call stage,detail_place,detail_place,repair,3_4_detail_place.odb,flow/padding.tcl))
 
 floorplan: $(RESULTS_DIR)/2_6_reserved.odb
+
+# pin order
+# written from the macro stage of the derived outline, and committed as the source of the pin stage
+.PHONY: pin-order
+pin-order: $(RESULTS_DIR)/2_2_macros.odb
+	MACROS_DB=$< PIN_ORDER=constraints/pin_order.csv $(OPENROAD) scripts/write_pin_order.tcl
 place: $(RESULTS_DIR)/3_4_detail_place.odb
 
 # ci
@@ -77,8 +83,8 @@ ci-place: $(RESULTS_DIR)/3_2_scan.odb
 	! grep -E '^\[WARNING STA-[0-9]+\] .* not found' $(LOG_DIR)/checks.log
 	$(MAKE) check-floorplan
 
-check-floorplan: $(RESULTS_DIR)/3_2_scan.odb
-	FLOORPLAN_DB=$(RESULTS_DIR)/2_1_floorplan.odb PLACED_DB=$(RESULTS_DIR)/3_2_scan.odb \
+check-floorplan: $(RESULTS_DIR)/3_2_scan.odb flow/outline.tcl
+	SYNTH_DB=$(RESULTS_DIR)/1_synth.odb FLOORPLAN_DB=$(RESULTS_DIR)/2_1_floorplan.odb PLACED_DB=$(RESULTS_DIR)/3_2_scan.odb \
 	  $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOG_DIR)/check_floorplan.log
 
 clean-flow:

@@ -42,7 +42,7 @@
     }
   ],
   "defines": {
-    "REBINNER_TAPS": 4
+    "REBINNER_TAPS": 2
   },
   "bench": {
     "top": "rebinner_tb",

@@ -10,7 +10,9 @@ Row 16 is a fault of the RTL against *Rebinner interface*, section Resets.
 Rows 17 to 20 come from the review of the derivative's plan (lane products in
 carry-save form, corrected size, new outline, port buffers and registers at the
 edges, SRAM derates). That review had the plan and its changes but not the
-requirements, so it took their limits as the plan states them.
+requirements, so it took their limits as the plan states them. Rows 21 to 25
+come from the review of the change to two taps for release 3.0, in which the
+outline was also derived again from the two-tap netlist.
 
 .. list-table::
    :header-rows: 1
@@ -28,7 +30,8 @@ requirements, so it took their limits as the plan states them.
        Reading ray 0's tap words from the table adds one or two more.
      - serious
      - The schedule always allows ``TAPS`` fetches, so ``L = 13 + TAPS``
-       (17). Ray 0's tap words are kept in registers that ring writes update.
+       (15 in the build, 17 at four taps). Ray 0's tap words are kept in
+       registers that ring writes update.
      - ``+test=latency_tables``, with clamped and unclamped first windows and
        the same ``L`` asserted for every tile
    * - 2
@@ -193,25 +196,26 @@ requirements, so it took their limits as the plan states them.
        product's width (32 bits for 16 by 16) and zero-extended into the
        34-bit radial adder, three taps of an all-zero window sum to
        -4,294,967,296 instead of 0, and saturation drives the output to its
-       limit. At ``TAPS = 4`` the error is 2^34 and vanishes, so the bench
-       cannot see it.
+       limit. At ``TAPS = 4``, then the build, the error is 2^34 and vanishes,
+       so the bench could not see it.
      - medium
      - The plan states that the words are built at the full width of the
        adder that takes them (34 and 37 bits), with the constant row modulo
        that width, which the RTL does. The sum is then exact for any tap count.
      - ``make check-multiplier``: each shape's words at their adder width
-       against the product, on corner and random operands. ``make
-       bench-taps`` (in CI): the testbench at ``TAPS = 2`` and 3 against the
-       model's case for each tap count.
+       against the product, on corner and random operands. The sign-off bench
+       at ``TAPS = 2`` and ``make bench-taps`` (in CI) at 3 and 4, each against
+       the model's case for its tap count.
    * - 18
      - Two planned sizes. The Targets table still gave the synthesized
        98,567 cells while Size gave 51,027, and Size named 101,567 cells for
        the first outline, which was sized from the 98,567-cell netlist.
      - medium
-     - Targets gives 51,027 of commit d33b904, and Size names the 98,567-cell
-       netlist for the first outline.
+     - Targets and Size give one planned size, the synthesized count at the
+       build's tap count, and Floorplan names the 98,567-cell netlist for the
+       first outline.
      - ``scripts/check_targets.tcl`` prints the synthesized count against the
-       planned 51,027 and the estimated 38,000
+       planned size and the estimated 38,000
    * - 19
      - The Pins table put ``clk`` and ``ring_clk`` on met2, while the text
        and the clock tree structure put them on met4 beside a reserved track.
@@ -227,3 +231,71 @@ requirements, so it took their limits as the plan states them.
      - low
      - Corrected in the plan.
      - the plan's figures, from record *Area recovery of the lane arithmetic*
+   * - 21
+     - Latency moves from 17 to 15 cycles with two taps. A back-projector still
+       scheduled on ``L = 17`` takes every sample two cycles late, so each
+       lands on the wrong virtual row and no error is raised. The targets check
+       held ``L`` to a fixed 17 and would fail the whole run at 15, and
+       *Rebinner interface* gave 17, in its ``CONFIG`` description too.
+     - serious
+     - ``L = 13 + TAPS`` remains the contract, and the testbench measures it.
+       Every document and check that states ``L`` takes it from the define
+       ``REBINNER_TAPS``, the integration notes give ``L = 15`` as a change to
+       the chip's schedule, and ``CONFIG`` reports ``TAPS`` and ``L``.
+     - the targets check at two taps in the whole sign-off run (``make
+       signoff``), and ``make fault-targets``, in which a bench latency of 18
+       cycles fails
+   * - 22
+     - The tap table's contents depend on the tap count. A table written for
+       four taps (``c0`` one channel below the bracket, four cubic weights)
+       loads without an error into the two-tap block, which then interpolates
+       about one channel off with weights that do not sum to 1.0.
+     - serious
+     - *Rebinner interface*, section Table words, gives the channels read and
+       the weight fields used at each tap count, states that unused fields are
+       ignored and that the weights sum to 1.0 in Q2.14, and describes the
+       radial step at two taps as a two-point interpolation with the table's
+       weights. Software reads ``CONFIG`` before it loads a table. A cubic
+       kernel needs the four-tap build, release 2.0.
+     - the model case for each tap count under ``tests/cases/model_case/``,
+       recomputed by ``make model-check`` (and ``make model``), and
+       ``+test=model`` at each tap count in the testbench
+   * - 23
+     - The outline stood in several files. The pin order held coordinates of
+       the old die, so the pin stage stopped on the new core ("does not touch
+       the east edge") and the CI floorplan check failed its outline item. A
+       pin order regenerated with each north pin at its old distance from the
+       west edge put the ring pins over bank 0 of buffer A instead of the west
+       end region.
+     - serious
+     - The outline is derived once from the loaded netlist, and the floorplan,
+       the pin order generator, the floorplan check and the targets check all
+       read that derivation. The ring pins move onto the west end region by
+       whole reserved-track periods.
+     - ``make check-floorplan`` in CI on the new outline, the outline items of
+       the targets check, and the pin order written by
+       ``scripts/write_pin_order.tcl`` (``make pin-order``), which the pin
+       stage checks pin by pin
+   * - 24
+     - Clock skew margin on a new placement, a risk inferred from the margin
+       and not shown on a placement. Release 2.0 met the skew target with
+       31 ps to spare (0.569 ns against 0.6 ns in the eighth whole sign-off
+       run), and the tap balance thresholds were read on that placement. A new
+       outline and fewer lane sinks can move skew past 0.6 ns.
+     - minor
+     - The balance delays are read again on the new placement, and insertion
+       delay and skew are judged after the tree stage and after global routing
+       with extraction, before detailed routing.
+     - ``make check-clock-tree`` at the tree stage and on the routed database,
+       in the record of the ninth whole sign-off run
+   * - 25
+     - Other tap counts left untested. The bench target for the other tap
+       counts named 2 and 3, so a build at two taps would stop simulating four
+       taps, and gate-level simulation, coverage and mutants had never run at
+       two.
+     - minor
+     - The other tap counts are derived from the build's define, and the
+       sign-off bench at the build's two taps brings gate-level simulation,
+       coverage and mutants with it.
+     - ``make bench-taps`` at 3 and 4 in CI and in ``make signoff``, and the
+       sign-off bench with gate-level simulation, coverage and mutants at two

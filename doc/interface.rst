@@ -11,8 +11,9 @@ The top module is ``rebinner`` with one parameter, ``TAPS``, the radial tap
 count. ``TAPS`` may be 2, 3 or 4, and an assertion in the top module rejects
 any other value. Its default is the define ``REBINNER_TAPS``, which the RTL,
 the testbench and the synthesis all read, so one setting selects the tap
-count of the whole build. The build sets it to 4 and never overrides the
-parameter.
+count of the whole build. The build sets it to 2 and never overrides the
+parameter. The four-tap build, whose tables can hold a cubic kernel, is
+release 2.0.
 
 Ports
 =====
@@ -203,11 +204,16 @@ behind ``out_valid`` is first set for that tile at edge ``T + L``, so
 samples at rising edges first sees it at edge ``T + L + 1``. Output beat ``n``
 of the tile is on the port in the cycle after edge ``T + L + n``.
 
-``L = 13 + TAPS``, which is 17 in the build. It is the same for every tile,
-whatever the tables, the geometry and the input stalls. A tile cannot complete
-less than 2,048 cycles after the one before it, so the outputs of two tiles
-never overlap, and with back-to-back tiles the output is continuous. The
-testbench reports ``L`` by this definition as the figure ``latency_cycles``.
+``L = 13 + TAPS``, which is 15 in the build (16 at ``TAPS = 3`` and 17 at
+``TAPS = 4``). It is the same for every tile, whatever the tables, the geometry
+and the input stalls. A tile cannot complete less than 2,048 cycles after the
+one before it, so the outputs of two tiles never overlap, and with back-to-back
+tiles the output is continuous. The testbench reports ``L`` by this definition
+as the figure ``latency_cycles``.
+
+``CONFIG`` reports ``L`` and ``TAPS`` (see Register map). A receiver scheduled
+on the ``L`` of another tap count takes every beat at the wrong cycle, and
+nothing at the ports shows the error.
 
 Arithmetic
 ==========
@@ -269,8 +275,49 @@ The tap table holds four words for ray ``r`` at table addresses ``4r`` to
      - ``[31:16]``
      - ignored
 
-Only ``w0`` to ``w(TAPS-1)`` are used, so ``w4`` and ``w5`` are never used in
-any allowed configuration.
+Tap ``j``, for ``j`` from 0 to ``TAPS - 1``, reads channel ``c0 + j`` (clamped
+to 0 to 63) with weight ``w_j``. The tap count therefore decides which channels
+a ray reads and which fields are used. In the last column a ray falls at a
+fraction ``t`` between channels ``n`` and ``n + 1``, and ``c0`` is given as the
+reference model places it.
+
+.. list-table:: Tap words by tap count
+   :header-rows: 1
+
+   * - ``TAPS``
+     - channels read
+     - weights used
+     - weights ignored
+     - kernel of the model's tables
+   * - 2, the build
+     - ``c0`` and ``c0 + 1``
+     - ``w0``, ``w1``
+     - ``w2`` to ``w5``
+     - linear, ``c0 = n``, ``w0 = 1 - t``, ``w1 = t``
+   * - 3
+     - ``c0`` to ``c0 + 2``
+     - ``w0`` to ``w2``
+     - ``w3`` to ``w5``
+     - quadratic, ``c0`` one below the channel nearest the ray
+   * - 4
+     - ``c0`` to ``c0 + 3``
+     - ``w0`` to ``w3``
+     - ``w4``, ``w5``
+     - cubic, ``c0 = n - 1``
+
+An ignored field is stored and returned by a ring read like any other bit,
+and it has no effect on the output. The weights of a ray should sum to 1.0 in
+Q2.14 (``0x4000``), so that a uniform input comes out unchanged. The block
+checks neither the sum nor the tap count for which a table was written.
+
+At ``TAPS = 2`` the radial step is a two-point interpolation between channels
+``c0`` and ``c0 + 1`` with the weights that the table gives, and a cubic kernel
+needs the four-tap build. A table written for four taps loads into the two-tap
+block without an error. Each ray then reads channels ``n - 1`` and ``n`` with
+the first two cubic weights, which do not sum to 1.0, so the output is about
+one channel off and wrongly scaled. Software must therefore read ``CONFIG``
+before it loads the tap table and write the table for the ``TAPS`` that it
+reports.
 
 The row table holds one word for ray ``r`` and virtual row ``k`` at table
 address ``4r + k``.
@@ -319,9 +366,9 @@ For lane angle ``a`` (0 to 15), ray ``r`` and virtual row ``k``:
 
        rad[q] = (w_0*az_0[q] + ... + w_(TAPS-1)*az_(TAPS-1)[q]) >>> 14
 
-   At ``TAPS = 4``, ``rad`` lies in -262,136 to 262,144 and needs 20 bits
-   signed. The top value arises only with every weight at -2.0 (``0x8000``) and
-   every ``az`` at -32,768. At ``TAPS`` 2 and 3, 19 bits suffice.
+   At ``TAPS`` 2 and 3, ``rad`` fits 19 bits signed. At ``TAPS = 4`` it lies in
+   -262,136 to 262,144 and needs 20 bits. The top value arises only with every
+   weight at -2.0 (``0x8000``) and every ``az`` at -32,768.
 
 5. The row word of ray ``r`` and virtual row ``k`` gives ``qlo`` and ``g``::
 
@@ -534,14 +581,22 @@ it changes are not specified.
 
    * - bits
      - field
+     - build
    * - ``[3:0]``
-     - ``TAPS`` (4)
+     - ``TAPS``
+     - 2
    * - ``[7:4]``
      - 0
+     - 0
    * - ``[12:8]``
-     - ``L`` (17)
+     - ``L``, which is ``13 + TAPS``
+     - 15
    * - ``[31:13]``
      - 0
+     - 0
+
+Both fields are constants of the build, so ``CONFIG`` reads ``0x0000_0F02``
+(``0x0000_1003`` at ``TAPS = 3`` and ``0x0000_1104`` at ``TAPS = 4``).
 
 A register is read or written in the ``clk`` cycle in which the core executes
 the command, which is not visible at the ports. A testbench can rely on a value

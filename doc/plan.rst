@@ -15,7 +15,7 @@ A tile enters from the west on a 32-bit valid/ready stream at two samples per
 beat and leaves to the east on a 32-bit valid stream at two samples per cycle,
 so each end moves one tile in 2,048 cycles (150 Msamples/s at 75 MHz). The
 first output beat of a tile follows its last input beat by a fixed count
-``L = 13 + TAPS``, which is 17 in the build. Geometry and the two interpolation
+``L = 13 + TAPS``, which is 15 in the build. Geometry and the two interpolation
 tables are loaded through a register-ring segment on its own 10 MHz clock.
 
 The block is written in SystemVerilog and hardened flat in sky130hd as the
@@ -91,8 +91,8 @@ lane's angle. The lane azimuthally interpolates the four rows of each fetched
 channel (four multipliers) and keeps the window of ``TAPS`` channels by four
 rows. For each virtual row the radial stage forms the two radial sums of the
 rows that bracket it (``2 * TAPS`` multipliers), and the row stage interpolates
-between them, rounds and saturates (one multiplier). At ``TAPS = 4`` this is 13
-multipliers per lane and 26 in all.
+between them, rounds and saturates (one multiplier). At the build's
+``TAPS = 2`` this is nine multipliers per lane and 18 in all.
 
 A lane keeps two windows. One is in use for the four outputs of a ray while the
 next ray's window fills. Back-to-back tiles overlap inside a lane for about
@@ -147,7 +147,7 @@ Units
    * - ``rebin_lane`` (two)
      - azimuthal, radial and row interpolation, windows, rounding and
        saturation
-   * - ``carry_save_multiplier`` (13 in each lane)
+   * - ``carry_save_multiplier`` (``4 + 2 * TAPS``, nine in each lane)
      - product of a signed multiplicand and a 16-bit weight as a full-adder
        tree, left as a sum and a carry word
    * - ``table_store``
@@ -171,7 +171,7 @@ Pipeline and latency
 the edge at which ``out_valid`` is first registered high for that tile. The
 schedule always allows ``TAPS`` fetches for the first window, whatever the tap
 table holds, so ``L`` does not depend on the loaded tables or geometry. The
-budget at ``TAPS = 4`` is as follows.
+budget at ``TAPS = 2``, the build, is as follows.
 
 .. list-table::
    :header-rows: 1
@@ -193,43 +193,75 @@ budget at ``TAPS = 4`` is as follows.
      - 1
      - ``T + 4``
    * - the other ``TAPS - 1`` channels of the first window
-     - 3
-     - ``T + 7``
+     - 1
+     - ``T + 5``
    * - azimuthal: difference, multiply, add
      - 3
-     - ``T + 10``
+     - ``T + 8``
    * - radial: products and their sum
      - 3
-     - ``T + 13``
+     - ``T + 11``
    * - row: difference, multiply, add with rounding and saturation
      - 3
-     - ``T + 16``
+     - ``T + 14``
    * - output register at the east edge
      - 1
-     - ``T + 17``
+     - ``T + 15``
 
 Each multiply step registers its products in carry-save form, as the sum and
 carry words of a full-adder tree, and the step after it resolves them in its
 own adder together with its other terms. A product therefore never passes
 through a carry-propagate adder in the step that forms it.
 
-``L`` is 15 at ``TAPS = 2`` and 16 at ``TAPS = 3``, against the
-specification's limit of 20. If a stage overruns, accumulating each radial
-product as its channel arrives can save a cycle and is the first remedy. The
-first window needs no table read because the ray-0 registers hold its tap
-words. Reading them from the table at the start of a read phase would add one
-or two cycles.
+Only the fill of the first window depends on the tap count, so
+``L = 13 + TAPS``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``TAPS``
+     - window fill (cycles)
+     - ``L``
+   * - 2, the build
+     - 1
+     - 15
+   * - 3
+     - 2
+     - 16
+   * - 4, release 2.0
+     - 3
+     - 17
+
+Every count lies within the specification's limit of 20. The testbench, the
+project's targets check and ``CONFIG`` all derive ``L`` from the define
+``REBINNER_TAPS``, and none of them holds a fixed value. If a stage overruns,
+accumulating each radial product as its channel arrives can save a cycle and
+is the first remedy. The first window needs no table read because the ray-0
+registers hold its tap words. Reading them from the table at the start of a
+read phase would add one or two cycles.
 
 Tap count
 =========
 
-``TAPS`` is a parameter limited to 2, 3 and 4, and the build uses 4. A ray
-lasts four cycles. With an arbitrary tap table, consecutive rays need not share
-channels, so each of a ray's ``TAPS`` channels needs its own fetch, and a lane
-fetches one channel per cycle. Five or six taps would take five or six cycles
-per ray, or 2,560 and 3,072 cycles per tile, and would break the 2,048-cycle
-tile. The requirements accept 2 to 6 taps, so 2 to 4 lies within them. An
-assertion in the top module rejects any other value.
+``TAPS`` is a parameter limited to 2, 3 and 4, and the build uses 2. Its one
+setting is the define ``REBINNER_TAPS`` in ``design.json``, which the RTL, the
+testbench, the synthesis and the project's checks read.
+
+A ray lasts four cycles. With an arbitrary tap table, consecutive rays need not
+share channels, so each of a ray's ``TAPS`` channels needs its own fetch, and a
+lane fetches one channel per cycle. Five or six taps would take five or six
+cycles per ray, or 2,560 and 3,072 cycles per tile, and would break the
+2,048-cycle tile. The requirements accept 2 to 6 taps after trial synthesis, so
+2 to 4 lies within them. An assertion in the top module rejects any other
+value.
+
+Trial synthesis of every count that the RTL accepts (see Size) gave 38,566
+cells at two taps, 44,984 at three and 51,027 at four. Two taps come nearest
+the requirements' estimate of about 38,000, and every count meets the latency
+limit, so the build uses two. The radial step is then a two-point
+interpolation with the weights of the tap table, and the table must be written
+for two taps (*Rebinner interface*, section Table words). A cubic kernel needs
+four taps, and the four-tap build remains available as release 2.0.
 
 Clocks, resets and modes
 ========================
@@ -284,11 +316,14 @@ Floorplan
 Outline
 -------
 
-The core area is the cell area plus the macro area at 44% utilization, in a
-rectangle of 1.6:1 with the long side west to east. The macro area is
-``8 * 683.10 * 416.54 + 2 * 479.78 * 397.50`` um2, or 2.658 mm2. The cell area
-is that of the synthesized netlist (see Size), read by the floorplan script
-from the netlist it loads.
+The core holds the synthesized cells and the ten macros at 44% utilization.
+The die is 1.6 times as wide as it is tall, with the long side west to east.
+The ratio is set on the die and not on the core, because the processor places
+the die. ``flow/outline.tcl`` derives the outline from the synthesized netlist
+alone. It takes the fewest rows whose core, with the die at 1.6:1 to the
+nearest site, holds the required area. The floorplan, the pin-order generator
+and the floorplan and targets checks all read it, so no script holds an
+outline figure of its own.
 
 .. list-table::
    :header-rows: 1
@@ -296,40 +331,47 @@ from the netlist it loads.
 
    * - quantity
      - value
-   * - macro area
-     - 2.658 mm2
-   * - cell area, synthesized
-     - 0.453 mm2
-   * - core area, ``(cells + macros) / 0.44``
-     - 7.070 mm2
-   * - width, ``sqrt(1.6 * area)``, on the site grid
-     - 3,363.52 um
-   * - height, ``width / 1.6``, on the row grid
-     - 2,102.56 um (773 rows)
+   * - macro area, ``8 * 683.10 * 416.54 + 2 * 479.78 * 397.50``
+     - 2,657,733 um2
+   * - cell area of the synthesized netlist
+     - 339,841 um2
+   * - required core area, ``(cells + macros) / 0.44``
+     - 6,812,668 um2
+   * - core height, 757 rows of 2.72 um
+     - 2,059.04 um
+   * - die height, with margins of 10.88 um
+     - 2,080.80 um
+   * - core width, ``1.6 * 2,080.80 - 2 * 9.2`` um to the nearest site of 0.46 um
+     - 3,311.08 um (7,198 sites)
+   * - core
+     - 3,311.08 x 2,059.04 um, 6,817,646 um2, 43.97% utilization
    * - die
-     - 3,381.92 x 2,124.32 um, 7,184,280 um2
+     - 3,329.48 x 2,080.80 um, 6,927,982 um2
    * - side ratio
-     - 1.600:1 for the core, 1.592:1 for the die
+     - 1.6001:1 for the die, 1.6081:1 for the core
 
-The die adds 9.2 um to the core on the west and east sides, two reserved-track
-periods, so that the tracks have the same phase from the die and from the core.
-It adds 10.88 um, four rows, on the north and south sides, so the die is
-slightly less elongated than the core. The outline is that of the netlist of
-commit d33b904. The first outline, 3,443.56 x 2,162.40 um,
-was sized the same way from a netlist of 98,567 cells.
+With 756 rows the core would hold 6,799,181 um2, less than the required area.
+The margins are two reserved-track periods (9.2 um) on the west and east
+sides, so that the met4 tracks have the same phase from the die and from the
+core, and four rows (10.88 um) on the north and south sides. The core is
+therefore slightly more elongated than the die. These figures are those that
+the floorplan stage of the ninth whole sign-off run printed. Release 2.0 had a
+die of 3,381.92 x 2,124.32 um, sized from its four-tap netlist with the core
+at 1.6:1.
 
 A row of four 512x32 macros needs 4 x 683.10 um, three channels of at least
 60 um, and a halo of 15 um with a row of at least 14 um at each end, or
-2,970.4 um. With the channels at 80 um it needs 3,030.4 um, so the width leaves
-each end region 195.56 um for the writer, the input and output stages and the
-port 1 wiring of bank 3.
+2,970.4 um. With the channels at 80 um it needs 3,030.4 um, so the core width
+leaves each end region about 170 um for the port stages and the port 1 wiring
+of bank 3.
 
 Regions
 -------
 
 Buffer A forms the north macro row and buffer B the south row. Bank ``k`` of
 both buffers shares column ``k``, so one write bus and one lane 0 bus serve
-both rows. Between the rows runs the spine.
+both rows. Between the rows runs the spine. The widths below are those of the
+macro stage of the ninth whole sign-off run.
 
 .. list-table::
    :header-rows: 1
@@ -337,33 +379,60 @@ both rows. Between the rows runs the spine.
 
    * - region
      - contents
-   * - north strip, 40 um
+   * - north strip, 40.52 um
      - a buffer at each port 1 data pin of buffer A (the pins allow 27.6 fF),
        port 1 clock and address wiring
-   * - north row
+   * - north row, 416.54 um
      - buffer A, banks 0 to 3 west to east
-   * - spine
+   * - spine, 1,142.86 um
      - north corridor with the buffer A port 0 buses, lanes and sequencer in
        the middle between the two tables, south corridor with the buffer B
-       port 0 buses, writer at the west end, output stage at the east end,
-       ring segment beside the control registers
-   * - south row
+       port 0 buses, writer on the west side of the lanes, ring segment
+       beside the control registers
+   * - south row, 416.54 um
      - buffer B, banks 0 to 3 west to east
-   * - south strip, 40 um
+   * - south strip, 42.58 um
      - as the north strip, for buffer B
-   * - channels, 80 um (at least 60 um)
+   * - channels, 80.50 um (at least 60 um)
      - lane 1 data of the bank to the west, its port 1 address and clock,
        lane 1 capture registers at the spine end, chip north-south routes
-   * - west and east end regions, 195.56 um
-     - writer and input pins (west), lane 1 of bank 3 and output stage (east),
-       chip north-south routes
+   * - west end region, 170.81 um
+     - input pins with their buffers and the writer's input register, ring
+       pins with their buffers, chip north-south routes
+   * - east end region, 166.37 um
+     - lane 1 data, port 1 address and clock of bank 3, output register and
+       output pins with their buffers, chip north-south routes
 
-The vertical budget is 40 + 416.54 + 1,189.48 + 416.54 + 40 um, and the
-horizontal one is 195.56 + 4 x 683.10 + 3 x 80 + 195.56 um. A channel is at least 60
-um wide, which is two halos of up to 20 um and a 20 um column for the port 1
-buffers and capture registers. Each half of a channel carries about 45 nets
-(32 data bits, a 9-bit address, select and clock), far below its met2 and met4
-tracks.
+The vertical budget is 42.58 + 416.54 + 1,142.86 + 416.54 + 40.52 um, or
+2,059.04 um. Each macro row is first set 40 um from the core edge and then
+moved so that its top edge lies 0.8 um above a multiple of 6.9 um, where the
+macros' side pins were reached without overflow in global routing. That leaves
+the two strips unequal.
+
+The horizontal budget is 170.81 + 4 x 683.10 + 3 x 80.50 + 166.37 um, or
+3,311.08 um. The columns are centred with 80 um channels, which leaves
+169.34 um at each end, and each macro then moves east by its own offset within
+one reserved-track period (1.47 um for column 0 to 2.97 um for column 3). The
+channels therefore grow to 80.50 um and the west end region is 4.44 um wider
+than the east one.
+
+A channel is at least 60 um wide, which is two halos of up to 20 um and a
+20 um column for the port 1 buffers and capture registers. Each half of a
+channel carries about 45 nets (32 data bits, a 9-bit address, select and
+clock), far below its met2 and met4 tracks. Beside the halo of its column an
+end region keeps 155.81 um (west) or 151.37 um (east) of rows, three times the
+50.50 um of a channel. The east end region carries the same port 1 wiring for
+bank 3 as a channel does for the bank to its west, together with the output
+stage. The west end region needs no port 1 wiring, because lane 1 of bank 0
+uses the channel east of its column.
+
+The spine holds both tables at mid-height, 397.50 um tall, with 375.30 um to
+the south row and 370.06 um to the north row. The port 0 corridors therefore
+keep about 340 um of rows above and below each table beside the halos. The
+tables are 1,400.63 um apart (x = 965.91 to 2,366.54 um), and the lanes and
+the sequencer lie between them. In the detailed placement of the ninth whole
+sign-off run the lanes have 307,357 um2 of cells, 19% of the area between the
+tables, and 98% of each lane's cells lie between x = 1,023 and 2,385 um.
 
 Macros
 ------
@@ -419,8 +488,12 @@ Rows shorter than 14 um are avoided so that every row gets well taps.
 Pins
 ----
 
+Positions are the centres of the pins in um from the die origin, as placed
+in the pin stage of the ninth whole sign-off run.
+
 .. list-table::
    :header-rows: 1
+   :widths: 8 30 8 54
 
    * - edge
      - ports
@@ -429,49 +502,71 @@ Pins
    * - west
      - ``in_valid``, ``in_ready``, ``in_data[31:0]``
      - met3
-     - spine, beside the writer
+     - centred on the spine (middle at y = 1,041.43), one pin on every third
+       track (2.04 um) from ``in_valid`` at y = 1,008.10 to ``in_data[0]`` at
+       y = 1,075.42
    * - east
      - ``out_valid``, ``out_data[31:0]``
      - met3
-     - spine, beside the output stage
+     - centred on the spine in the same way, from ``out_valid`` at
+       y = 1,008.78 to ``out_data[0]`` at y = 1,074.06
    * - north
      - ``ring_clk``
      - met4
-     - above the west end region, on the track just east of a reserved track
+     - x = 79.58, on the track just east of reserved track 17, over the west
+       end region
    * - north
-     - ``ring_rst_n``, ``ring_in``, ``ring_out``, ``ring_capture``,
-       ``ring_shift``, ``ring_update``
+     - ``ring_rst_n``, ``ring_in``, ``ring_capture``, ``ring_shift``,
+       ``ring_update``, ``ring_out``
      - met2
-     - above the west end region
+     - west to east on every fifth track, from x = 84.41 to 95.91
    * - south
      - ``clk``
      - met4
-     - within the centre channel, on the track just east of a reserved track
+     - x = 1,666.58, on the track just east of reserved track 362, near the
+       middle of the centre channel (x = 1,626.71 to 1,707.21)
    * - south
-     - ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in[8:0]``,
-       ``scan_out[8:0]``
+     - ``scan_in[8:0]``, ``scan_en``, ``test_mode``, ``rst_n``,
+       ``scan_out[8]`` west of ``clk``, ``scan_out[7:0]`` east of it
      - met2
-     - within the centre channel
+     - west to east on every fifth track, from x = 1,636.91 to 1,682.91
 
-No pin falls on a reserved track. ``constraints/pin_order.csv`` gives every pin as one rectangle
-and is the source of the pin stage.
+``scripts/write_pin_order.tcl`` (``make pin-order``) computes every pin from
+the macro stage of the derived outline and writes
+``constraints/pin_order.csv``, which gives each pin as one rectangle. The file
+is committed and is the source of the pin stage. The pins placed in the ninth
+whole sign-off run equal the file for all 96 signal ports.
+
+The ring group is moved by whole reserved-track periods to the middle of the
+west end region, between the core's west edge and the halo of bank A0
+(x = 9.2 to 165.01 um), so every ring pin keeps its place relative to the
+reserved tracks. In release 2.0 they stood at
+x = 199.18 to 215.51 um, over the halo and the edge of bank A0, and they have
+moved 26 periods (119.6 um) west. The core clock stands on the track just east
+of the reserved track nearest the middle of the centre channel, with the other
+south pins on both sides of it. No pin falls on a reserved track.
 
 Port buffers and port registers
 -------------------------------
 
-Every signal port has one buffer in the core row beside its pin, fixed there by
-the placement script, so the pin sees the input or output of one small cell
-and no repeater stands between a pin and its buffer. An output buffer is sized
-for the outside load and its short wire. An input buffer starts as ``buf_2``
-and is sized after global placement for the wire to its loads, because the
-tool's own choice was the delay cell ``clkdlybuf4s15_1``. The long wire of a
-port lies behind its buffer, where repair can buffer it and where hold repair
-adds its delay cells. ``clk`` and ``ring_clk`` drive a ``clkbuf_16`` beside
-their pins (see Clock tree), and the scan outputs get their buffers from the
-scan stage.
+Every signal port has one buffer in the core rows beside its pin, placed there
+by script, so the pin sees the input or output of one small cell and no
+repeater stands between a pin and its buffer. An output buffer is sized for
+the outside load and its short wire and stays fixed. An input buffer starts as
+``buf_2`` and is sized after global placement for the wire to its loads,
+because the tool's own choice was the delay cell ``clkdlybuf4s15_1``. It is
+then left movable, so that repair can size it and detailed placement legalize
+it. The long wire of a port lies behind its buffer, where repair can buffer it
+and where hold repair adds its delay cells. The scan stage adds the buffers of
+the scan ports and places them beside their pins in the same way, with the
+output buffers fixed in the first row under the south pins. ``clk`` and
+``ring_clk`` drive a ``clkbuf_16`` beside their pins (see Clock tree). On the
+scan database of the ninth whole sign-off run, the floorplan check found 94
+ports, all but the two clocks, each with one buffer within 40 um of its pin,
+the farthest at 25.08 um.
 
 The registers that take an input straight from its buffer (the writer's input
-register) are fixed beside that buffer at the west edge, and the output stage
+register) are placed beside that buffer at the west edge, and the output stage
 beside the output buffers at the east edge. The port paths therefore stay
 within a few micrometres, and the long wires between the spine and the edges
 run from register to register with a whole cycle.
@@ -494,7 +589,7 @@ Reserved tracks
 ---------------
 
 The kit's met4 tracks have a pitch of 0.92 um at an offset of 0.46 um. Every
-fifth track, ``x = 0.46 + 4.6 * j`` um from the block origin, is reserved for
+fifth track, ``x = 0.46 + 4.6 * j`` um from the die origin, is reserved for
 the chip's north-south routes, which gives a period of 4.6 um. Each reserved
 track gets a met4 routing obstruction of one wire width (0.3 um) along its
 length, written at build time from the kit's track definition. The router
@@ -516,6 +611,34 @@ an exempt zone in which there is no obstruction and the check does not apply.
   track whose wire would overlap the outline or break met4 spacing to it is
   exempt, which is a track whose centre lies less than 0.45 um (half the wire
   width plus the spacing) outside the outline.
+
+The die, 3,329.48 um wide, holds 724 reserved tracks (``j`` = 0 to 723, the
+last at x = 3,326.26 um). Of these, 630 pass over a macro or its exempt zone,
+and 94 stay free for the chip's routes over the whole height of the die.
+
+.. list-table:: Reserved tracks free across the die
+   :header-rows: 1
+
+   * - crossing
+     - x from the die origin (um)
+     - ``j``
+     - tracks
+   * - west margin and west end region
+     - 0.46 to 175.26
+     - 0 to 38
+     - 39
+   * - centre channel
+     - 1,628.86 to 1,702.46
+     - 354 to 370
+     - 17
+   * - east end region and east margin
+     - 3,156.06 to 3,326.26
+     - 686 to 723
+     - 38
+
+These are the tracks of the reserved-track stage of the ninth whole sign-off
+run, which printed ``reserved met4 tracks: 724, cut at macros: 630,
+obstructions: 2124``. Release 2.0 left 106 tracks free (45, 17 and 44).
 
 Clock trunks
 ------------
@@ -573,17 +696,49 @@ macros.
    * - layer
      - shapes
    * - met5
-     - the chip's horizontal straps, 1.6 um at 27.2 um pitch until the chip
-       fixes them, drawn as the block's pins
+     - the chip's horizontal straps, 1.6 um wide, each net at 27.2 um pitch
+       and the two nets 13.6 um apart, across the core width, drawn as the
+       block's pins until the chip fixes them
    * - met4
-     - vertical stripes 1.6 um wide at 27.6 um pitch (six reserved periods),
-       centred between two reserved tracks
+     - vertical stripes 1.6 um wide, each net at 27.6 um pitch (six reserved
+       periods) and the two nets 13.8 um apart, centred between two reserved
+       tracks and stopped at the macro halos
    * - met1
      - standard-cell rails, 0.48 um, following the rows
    * - macro rings
      - a ring in the halo of each macro, met3 on the north and south sides
        and met4 on the west and east sides between reserved tracks, joined to
        the met5 straps, which also meet the macro's own met4 supply pins
+
+.. list-table:: Strap and stripe centres (um from the die origin)
+   :header-rows: 1
+
+   * - net and layer
+     - first
+     - last
+     - count
+   * - ``VSS``, met5, y
+     - 24.48
+     - 2,064.48
+     - 76
+   * - ``VDD``, met5, y
+     - 38.08
+     - 2,050.88
+     - 75
+   * - ``VSS``, met4, x
+     - 11.96
+     - 3,296.36
+     - 120
+   * - ``VDD``, met4, x
+     - 25.76
+     - 3,310.16
+     - 120
+
+The first strap lies 13.6 um above the core's south edge. Because the margins
+are those of release 2.0, the straps keep their positions from the die origin,
+and the lower die holds 151 of them in place of 154. The met5 straps run from
+x = 9.2 to 3,320.28 um. These positions were read from the
+power-grid stage of the ninth whole sign-off run.
 
 Decap cells (``decap_3`` to ``decap_12``) fill every gap of three sites or
 more before detailed routing, and fill cells take the rest. The antenna stage
@@ -628,7 +783,7 @@ Static IR drop must stay within 3% of the supply on each rail (54 mV at
 figure, or about 78 mA per rail. A strap over a macro row carries the most,
 about 1.5 mA from the four SRAMs below it plus its share of the cells, or about
 2 mA spread along its length. With the straps fed only at the west and east
-edges, a 3,287 um strap of 1.6 um met5 has 59 ohm and drops about 15 mV at its
+edges, a 3,311 um strap of 1.6 um met5 has 59 ohm and drops about 15 mV at its
 middle. That leaves more than half of the budget for met4, met1 and the vias.
 These figures are estimates.
 
@@ -782,10 +937,11 @@ Clock tree
 ----------
 
 Insertion delay (3.5 ns) and skew (0.6 ns) are measured at the slow corner over every core clock pin,
-SRAM clock pins included. The clock enters at the south edge within the centre channel. The farthest
-sink is the port 1 clock pin of bank 3 of buffer A, near its north-east corner, 3.53 mm from the pin
-in Manhattan distance (bank 0 of buffer A is about 2.9 mm away). The outline of commit 8d90c1e
-brought both about 40 um closer than the first one, so the budget below keeps its stages.
+SRAM clock pins included. The clock enters at the south edge near the middle of the centre channel.
+The farthest sink is the port 1 clock pin of bank 3 of buffer A, near its north-east corner,
+3.49 mm from the pin in Manhattan distance. The port 0 clock pin of bank 0 of buffer A, at its
+south-west corner, is 3.14 mm away. The two-tap outline brings both about 40 um closer than the
+outline of release 2.0 (3.53 and 3.18 mm), so the budget below keeps its stages.
 
 Stage delay
 ~~~~~~~~~~~
@@ -856,15 +1012,16 @@ with up to 16 sinks within an 80 um square takes 0.25 to 0.33 ns. A clock gate
 (``sdlclkp_4``) takes 0.61 ns. That leaves 2.7 ns for the trunk and the tree of an ungated sink
 and 2.1 ns for those of a gated one. At 0.2 to 0.3 ns a stage, ``clkinv_16`` allows 9 to 13
 stages on an ungated path and 7 to 10 on a gated one. At 0.3 to 0.45 ns, ``clkbuf_16`` allows 6
-to 9 and 4 to 7. The port buffer covers the first 0.54 mm, so up to 3.0 mm remain to the farthest
-sink, or about 380 um a stage over eight stages.
+to 9 and 4 to 7. The port buffer covers the first 0.55 mm, so up to 2.94 mm remain to the farthest
+sink, or about 370 um a stage over eight stages.
 
 The tree is an H-tree from the middle of the sinks, whose levels halve in length, so most of its
-stages are short and their delay is mostly the cell's own. Its longest stage covers about 700 um.
+stages are short and their delay is mostly the cell's own. Its longest stage covers 768 um on the
+two-tap placement.
 Two trunk stages and six levels of ``clkbuf_16`` would take about 2.9 ns, which with the port and
-the leaf misses the target. The same eight stages of ``clkinv_16`` take 1.8 to 2.3 ns on this
-placement. The wide rule would save about 0.15 ns over the eight stages, so the tree uses the default
-width, which is also the rule that global routing gives the trunks to route them first. A gated
+the leaf misses the target. The same eight stages of ``clkinv_16`` took 1.8 to 2.3 ns on the
+placement of the run *Clock tree from a stage budget*. The wide rule would save about 0.15 ns over
+the eight stages, so the tree uses the default width, which is also the rule that global routing gives the trunks to route them first. A gated
 path has the gate and six inverter stages, the trunk's two and four levels below the gate.
 
 .. list-table:: Stages to the latest sink at ss, placement parasitics
@@ -912,7 +1069,9 @@ The tree is built by script (flow/cts.tcl with the procedures of flow/clock_netw
 structure:
 
 * ``clk`` and ``ring_clk`` enter on met4, on the track just east of a reserved track, and each
-  drives a ``clkbuf_16`` in the first row beside its pin.
+  drives a ``clkbuf_16`` in the core row nearest its pin. The ``clk`` buffer stands in the second
+  row, with its lower-left corner at (1,666.58, 13.60) um, because the scan output buffers are fixed
+  in the first. The ``ring_clk`` buffer stands in the top row at (79.58, 2,067.20) um.
 * Two ``clkinv_16`` carry ``clk`` from its port buffer to the hub, the middle of the box around the
   ungated registers and the SRAM clock pins.
 * From the hub an H-tree of ``clkinv_16`` halves that box across its longer side at each level,
@@ -921,7 +1080,7 @@ structure:
   within an 80 um square. Each cluster gets a ``clkbuf_16`` leaf buffer at its middle, and the half
   gets one tap inverter for every eight leaf buffers, so that a dense region loads its tap no more
   than a sparse one. A half with more than four taps drives them through a ``clkbuf_16`` of its
-  own. On the derivative's placement one last-level node drove 17 taps, which took 0.8 ns in that
+  own. On an earlier placement one last-level node drove 17 taps, which took 0.8 ns in that
   stage alone and held the latest sinks of the tree (3.61 ns with placement parasitics, 3.50 ns
   with the buffer).
 * Each clock gate stands at the middle of its registers. It is fed from the node of the ungated
@@ -932,7 +1091,8 @@ structure:
   in phase.
 * Each tap whose latest sink arrives early by at least 0.22, 0.35 or 0.59 ns gets one
   ``clkbuf_8``, ``clkbuf_4`` or ``clkbuf_1`` ahead of its inverter. These are the delays that one
-  such cell adds ahead of a ``clkinv_16`` at ss on this placement.
+  such cell added ahead of a ``clkinv_16`` at ss on the placement of the run *Clock tree from a
+  stage budget*. They have not been read again on the two-tap placement.
 * ``ring_clk`` has no insertion target. Two ``clkbuf_16`` repeaters carry it from its port buffer
   to the middle of its registers, whose clusters hang on the last of them.
 * The tree's cells are fixed and its nets kept out of repair from then on.
@@ -942,6 +1102,134 @@ before the registers, so paths into the gates' enables have that much less time.
 
 Results
 ~~~~~~~
+
+The tree stage of the ninth whole sign-off run built the following tree on
+the two-tap placement.
+
+.. list-table:: Clock trees of the two-tap placement
+   :header-rows: 1
+
+   * - tree
+     - sinks
+     - levels
+     - leaf buffers
+     - fed from
+   * - ungated ``clk`` tree
+     - 1,787
+     - 6
+     - 321
+     - hub at (1,746.4, 1,032.8) um, two ``clkinv_16`` over 1,102 um from
+       the port buffer
+   * - lane 0 gate
+     - 1,430
+     - 4
+     - 158
+     - hub, 54 um away
+   * - lane 1 gate
+     - 1,430
+     - 4
+     - 170
+     - hub, 148 um away
+   * - writer gate
+     - 69
+     - 2
+     - 10
+     - second-level node, 720 um away
+   * - ``ring_clk`` tree
+     - 143
+     - 6
+     - 18
+     - (778.0, 1,407.6) um, two ``clkbuf_16`` over 1,358 um from the port
+       buffer
+
+Before balancing, the 134 taps had their sinks at 2.513 to 3.725 ns. The
+balance step added 121 cells (100 ``clkbuf_1`` and 21 ``clkbuf_4``), after
+which the sinks arrived at 3.101 to 3.711 ns. These figures include the 5%
+late derate of the constraints. The clock network has 1,046 cells.
+
+.. list-table:: Insertion delay and skew of ``clk`` at ss
+   :header-rows: 1
+
+   * - figure
+     - release 2.0, tree stage
+     - release 2.0, routed and extracted
+     - two taps, tree stage
+   * - core clock pins
+     - 6,028
+     - 6,028
+     - 4,716
+   * - earliest sink
+     - 2.947 ns
+     - 2.789 ns
+     - 2.964 ns
+   * - insertion delay
+     - 3.387 ns
+     - 3.358 ns
+     - 3.568 ns
+   * - skew
+     - 0.440 ns
+     - 0.569 ns
+     - 0.603 ns
+
+All figures are those of ``scripts/check_clock_tree.tcl``. The release 2.0
+figures come from the databases of the eighth whole sign-off run and the
+two-tap figures from the tree database of the ninth. At the tree stage the
+check reads parasitics that ``estimate_parasitics -placement`` wrote from the
+tree database.
+
+The two-tap tree misses both targets at the tree stage, by 0.068 ns of
+insertion delay and 0.003 ns of skew. The latest sinks are the writer's input
+registers at the west edge, whose clock passes the writer's gate and one of
+the ``clkbuf_1`` balance cells. Apart from the writer, the latest sinks arrive
+at 3.514 ns, in the transpose buffer, the control registers and the table
+store. From the tree stage to the routed database, release 2.0 lost 0.029 ns
+of insertion delay and gained 0.129 ns of skew. A two-tap tree that moved the
+same way would miss both targets after routing, so its figures must be read
+again on the routed database.
+
+.. list-table:: Stages to the latest sink at ss, two-tap tree stage, placement parasitics
+   :header-rows: 1
+
+   * - part
+     - cells
+     - wire
+     - delay (ns)
+   * - port and port buffer
+     - ``buf_2`` driver, ``clkbuf_16``
+     - 550 um
+     - 0.46
+   * - trunk to the hub
+     - two ``clkinv_16``
+     - 556 um and the hub net
+     - 0.49
+   * - levels 1 and 2
+     - ``clkinv_16``
+     - 765 and 556 um
+     - 0.62
+   * - writer clock gate
+     - ``sdlclkp_4``
+     - 10 um
+     - 0.66
+   * - inverter below the gate and balance cell
+     - ``clkinv_16``, ``clkbuf_1``
+     - 431 and 6 um
+     - 0.74
+   * - tap
+     - ``clkinv_16``
+     - 415 um
+     - 0.29
+   * - leaf
+     - ``clkbuf_16``
+     - 16 sinks
+     - 0.32
+   * - total
+     - ten cells
+     - 3.3 mm
+     - 3.57
+
+The H-tree replaced a trunk to eight regional roots with trees of the tree
+builder. The two were compared on the placement of the *Second whole sign-off
+run*.
 
 .. list-table::
    :header-rows: 1
@@ -977,11 +1265,10 @@ Results
      - 943
      - 943
 
-The previous tree is a trunk to eight regional roots with trees of the tree builder, from the
-*Second whole sign-off run*. Tree-stage figures are read with placement parasitics, the clock wire
-taken at the met3 values, and global-route figures with parasitics estimated from the global
-routes. The H-tree comes from the run *Clock tree from a stage budget*. It has not yet been routed
-in detail, and its figures must be read again extracted on the routed database.
+Tree-stage figures of this comparison are read with placement parasitics, the
+clock wire taken at the met3 values, and global-route figures with parasitics
+estimated from the global routes. The H-tree figures come from the run *Clock
+tree from a stage budget*.
 
 Ports
 -----
@@ -1022,27 +1309,27 @@ section Ports.
 Size
 ====
 
-The planned size is the cell count of the synthesized netlist at ``TAPS = 4``,
-which is the largest tap count that the fetch schedule allows (see Tap count).
-Almost all of it is the lane arithmetic, and its basis is the product. A lane
-forms 13 carry-save products per cycle (four view products of 17 by 16 bits,
-eight tap products of 16 by 16 and one row product of 21 by 16) at 858 to
-1,109 cells each, or 11,600 cells, and resolves them in eight adders of two to
-eight words. With the windows, the pipeline registers and the rest of the
-lane that gives about 22,500 cells a lane.
+The planned size is the cell count of the synthesized netlist at the build's
+``TAPS = 2``. Almost all of it is the lane arithmetic, and its basis is the
+product. At two taps a lane forms nine carry-save products per cycle (four view
+products of 17 by 16 bits, four tap products of 16 by 16 and one row product of
+21 by 16) at 858 to 1,109 cells each, or about 8,200 cells, and resolves them
+in the adders of the following steps. With the windows, the pipeline registers
+and the rest of the lane that gives about 16,400 cells a lane.
 
 Each tap count that the RTL accepts was synthesized with the adopted mapping
 and the build's other settings (record *Trial synthesis at two and three
-taps*). A tap removes two tap products and a word of each radial sum from each
-lane, which is 3,000 to 3,200 cells a lane.
+taps*). A tap adds two tap products and a word of each radial sum to each
+lane, which is 3,000 to 3,200 cells a lane. The synthesis report counts the
+ten macros as cells, in the last unit row, and the areas leave them out.
 
-.. list-table:: Synthesis by unit and tap count (cells, with cell area in um2 and the macros left out)
+.. list-table:: Synthesis by unit and tap count (cells, with cell area in um2)
    :header-rows: 1
 
    * - unit
-     - ``TAPS = 2``
+     - ``TAPS = 2``, the build
      - ``TAPS = 3``
-     - ``TAPS = 4``, the build
+     - ``TAPS = 4``, release 2.0
    * - ``rebin_lane`` x 2, with their ``carry_save_multiplier`` instances
      - 32,736 (274,614)
      - 39,088 (329,340)
@@ -1071,30 +1358,43 @@ lane, which is 3,000 to 3,200 cells a lane.
      - 177 (2,237)
      - 177 (2,237)
      - 177 (2,237)
-   * - top level and wrappers, the ten macros included
+   * - top level and wrappers, with the ten macros as cells but not their area
      - 110 (1,036)
      - 110 (1,036)
      - 110 (1,036)
-   * - total
+   * - total, as in the synthesis report
      - 38,566 (339,873)
      - 44,984 (396,402)
      - 51,027 (453,058)
+   * - standard cells alone, the macros left out
+     - 38,556 (339,873)
+     - 44,974 (396,402)
+     - 51,017 (453,058)
+   * - standard cells against the estimate of 38,000
+     - +1.5%
+     - +18.4%
+     - +34.3%
    * - latency ``L``
      - 15
      - 16
      - 17
 
-Two taps come nearest the requirements' estimate of about 38,000, at 1.5%
-above it. The radial step is a cubic interpolation, which needs four taps,
-and two or three taps would turn it into a linear or quadratic one. The build
-therefore stays at ``TAPS = 4`` with 51,027 cells, about a third above the
-estimate. The estimate holds for products resolved in their own step by ripple
-carry chains, which miss the period at ss by several nanoseconds. The first
-netlist that met the clock mapped every product for delay into two-input gates
-and had 101,567 cells. The present structure keeps the full-adder trees
+The requirements estimate about 38,000 standard-cell instances beside the ten
+macros, so the estimate compares with the standard cells alone. At two taps
+the block has 38,556 standard cells with 0.340 mm2 of cell area, and with the
+macros' 2.658 mm2 it holds 2.998 mm2, from which the floorplan sizes the core.
+The planned size is therefore 38,566 cells as the synthesis report counts them,
+or 38,556 standard cells and the ten macros. These are the trial's figures. The
+build has not yet been synthesized in a whole run at two taps, and its own
+netlist will replace them once it has.
+
+The estimate holds for products resolved in their own step by ripple carry
+chains, which miss the period at ss by several nanoseconds. The first netlist
+that met the clock mapped every product for delay into two-input gates and had
+101,567 cells at four taps. The present structure keeps the full-adder trees
 compact and moves each carry-propagate addition into the step after its
-product, which halves that count at the same function and latency. The locked
-limits give 76,000 cells as a ceiling of twice the estimate.
+product, which halves that count at the same function and latency. The
+specification's limits set 76,000 cells, twice the estimate, as a ceiling.
 
 Targets
 =======
@@ -1120,7 +1420,8 @@ Targets
    * - insertion delay
      - 3.5 ns at ss over the same pins
    * - fixed latency
-     - the same for every tile, at most 20 cycles (``L = 17``)
+     - the same for every tile, at most 20 cycles, with ``L = 13 + TAPS``
+       from the define ``REBINNER_TAPS`` (15 in the build)
    * - throughput
      - one tile per 2,048 cycles
    * - static IR drop
@@ -1133,8 +1434,9 @@ Targets
    * - manufacturability rule check
      - clean on the routed database
    * - size
-     - about 38,000 instances (estimate of the requirements); the planned
-       size is corrected to the synthesized 51,027 at ``TAPS = 4`` (see Size)
+     - about 38,000 standard-cell instances and ten macros (estimate of the
+       requirements), planned as the synthesized 38,556 standard cells and ten
+       macros at ``TAPS = 2``, 38,566 in the synthesis report (see Size)
 
 Verification
 ============
@@ -1145,8 +1447,15 @@ selftest`` checks it against hand-computed cases, and its ``vectors`` command
 writes the cases under ``tests/cases/``. The self-checking testbench is written
 from *Rebinner interface*, independently of the RTL, and has the runs below.
 It reads the tap count from the define ``REBINNER_TAPS``, like the RTL, and
-``make bench-taps`` runs it at two and three taps. The gaps, clamp, latency
-and model runs clock the ring at the core's period (1:1), the lowest ratio for
+expects ``L = 13 + TAPS`` in every tile, which is 15 in the build. The
+sign-off bench runs it at the build's two taps, on the RTL and on the netlists,
+with coverage and mutants. ``make bench-taps`` builds it at each other tap
+count that the RTL accepts (3 and 4, derived from the define) and runs its
+model, workload, gaps, latency, clamp and load runs there, in CI and in
+``make signoff``. Each tap count has its own model case under
+``tests/cases/model_case/``, which ``make model-check`` recomputes with the
+model and the model run compares beat for beat. The gaps, clamp, latency and
+model runs clock the ring at the core's period (1:1), the lowest ratio for
 which the handshake is specified, and the others at 100 ns.
 
 .. list-table::
@@ -1176,7 +1485,7 @@ which the handshake is specified, and the others at 100 ns.
    * - ``+test=ring_rules``
      - capture, shift and update rules, status codes, unmapped addresses
    * - ``+test=model``
-     - one tile of the model's vectors, beat for beat
+     - one tile of the model's case for the bench's tap count, beat for beat
    * - ``+test=first_ring_edge_in_core_reset``
      - ring updates and captures at the first and second ``ring_clk`` edges
        after ``rst_n`` falls, and an update in the first ring cycle after the

@@ -193,9 +193,10 @@ proc leaf_buffers {net clusters prefix master} {
 # middle of the box drives each half that holds sinks. In the last level the sinks of a half are
 # clustered, and the half gets one inverter for every group of up to tap_leaves clusters, so that a
 # dense region does not load its tap more than a sparse one. A half with more than half_taps taps
-# gets them behind a clkbuf_16 of its own, because a last-level node that drove 17 taps took 0.8 ns
-# alone and held the latest sinks of the tree. Nodes are recorded as {level net x y}, where (x y) is
-# the middle of the half that the net reaches.
+# gets them behind clkbuf_16 cells of its own, each driving at most half_taps taps: a last-level
+# node that drove 17 taps took 0.8 ns alone, and one clkbuf_16 driving 13 taps took 0.58 ns with a
+# 0.5 ns slew, and each held the latest sinks of its tree. Nodes are recorded as {level net x y},
+# where (x y) is the middle of the half that the net reaches.
 proc h_tree {net box sinks depth prefix {level 1}} {
   global tree_inverter tree_leaf leaf_sinks leaf_side tap_leaves half_taps
   if {$depth == 0} {
@@ -232,11 +233,12 @@ proc h_tree {net box sinks depth prefix {level 1}} {
     }
     set groups [sink_clusters $middles $tap_leaves 1e12]
     set tap_net $net
-    if {[llength $groups] > $half_taps} {
-      set tap_net [clock_cell $tree_leaf ${prefix}_${side}_half $net $x $y]
-    }
+    set drivers [expr {int(ceil([llength $groups] / double($half_taps)))}]
     set group_index 0
     foreach group $groups {
+      if {$drivers > 1 && $group_index % $half_taps == 0} {
+        set tap_net [clock_cell $tree_leaf ${prefix}_${side}_half_[expr {$group_index / $half_taps}] $net $x $y]
+      }
       set tap [clock_cell $tree_inverter ${prefix}_${side}_$group_index $tap_net $x $y]
       incr leaves [leaf_buffers $tap [lmap middle $group {lindex $middle 2}] ${prefix}_${side}_$group_index $tree_leaf]
       incr group_index

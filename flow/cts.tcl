@@ -187,15 +187,19 @@ proc sink_window {taps} {
   return [list $early $late]
 }
 
-# delay added ahead of a clkinv_16 tap at ss, read from one cell of each kind on this placement
+# delay added ahead of a clkinv_16 tap at ss, as read on the two-tap placement: clkbuf_1 0.69 to
+# 0.71 ns, clkbuf_4 0.37 to 0.40 ns and clkbuf_8 0.29 to 0.32 ns. The clkbuf_8 threshold is kept
+# below its delay, because the overshoot step below takes back any cell that makes its tap later than
+# the latest tap before balance. Each run prints the delays again for the placement at hand.
 set delay_cells [list \
-  0.59 sky130_fd_sc_hd__clkbuf_1 \
-  0.35 sky130_fd_sc_hd__clkbuf_4 \
-  0.22 sky130_fd_sc_hd__clkbuf_8]
+  0.71 sky130_fd_sc_hd__clkbuf_1 \
+  0.38 sky130_fd_sc_hd__clkbuf_4 \
+  0.24 sky130_fd_sc_hd__clkbuf_8]
 set taps [tap_arrivals]
 lassign [sink_window $taps] early late
 puts [format "before balance: %d taps, sinks %.3f to %.3f ns" [dict size $taps] $early $late]
 set balance_cells 0
+set balanced {}
 dict for {name range} $taps {
   set shortfall [expr {$late - [lindex $range 1]}]
   set master ""
@@ -209,14 +213,62 @@ dict for {name range} $taps {
   set tap [$block findInst $name]
   set input [$tap findITerm A]
   lassign [$tap getLocation] x y
-  set delayed [clock_cell $master clk_balance_$balance_cells [$input getNet] [expr {$x - [$master getWidth]}] $y]
+  set name_index clk_balance_$balance_cells
+  set delayed [clock_cell $master $name_index [$input getNet] [expr {$x - [$master getWidth]}] $y]
   $input disconnect
   $input connect $delayed
+  dict set balanced $name $name_index
   incr balance_cells
 }
 estimate_parasitics -placement
+set taps [tap_arrivals]
+
+# balance cell delays on this placement, from each cell's input to its output
+set measured {}
+dict for {name cell} $balanced {
+  set master [[[$block findInst $cell] getMaster] getName]
+  dict lappend measured $master [expr {[get_property [get_pins $cell/X] arrival_max_rise] - \
+    [get_property [get_pins $cell/A] arrival_max_rise]}]
+}
+dict for {master delays} $measured {
+  set delays [lsort -real $delays]
+  puts [format "balance cell %s: %d cells, %.3f to %.3f ns" $master [llength $delays] [lindex $delays 0] [lindex $delays end]]
+}
+
+# overshoot
+set stepped 0
+set removed 0
+dict for {name cell} $balanced {
+  if {[lindex [dict get $taps $name] 1] <= $late} continue
+  set inst [$block findInst $cell]
+  set faster ""
+  set found 0
+  foreach {delay master} $delay_cells {
+    if {$found} {
+      set faster $master
+      break
+    }
+    if {$master eq [[$inst getMaster] getName]} { set found 1 }
+  }
+  if {$faster ne ""} {
+    $inst swapMaster [[ord::get_db] findMaster $faster]
+    incr stepped
+    continue
+  }
+  set input [[$block findInst $name] findITerm A]
+  set delayed [$input getNet]
+  set source [[$inst findITerm A] getNet]
+  $input disconnect
+  $input connect $source
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $delayed
+  incr removed
+  incr balance_cells -1
+}
+estimate_parasitics -placement
 lassign [sink_window [tap_arrivals]] early late
-puts [format "after balance: %d cells, sinks %.3f to %.3f ns" $balance_cells $early $late]
+puts [format "after balance: %d cells (%d made faster and %d taken out for arriving after the latest tap), sinks %.3f to %.3f ns" \
+  $balance_cells $stepped $removed $early $late]
 
 report_clock_skew -scenes slow -digits 3
 report_clock_latency -clocks clk -scenes slow -digits 3 > $::env(REPORTS_DIR)/cts_latency_slow.rpt

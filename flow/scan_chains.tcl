@@ -112,15 +112,25 @@ proc new_net {name} {
   return [odb::dbNet_create [ord::get_db_block] $name]
 }
 
-# places a new buffer between two nets at a port, where detailed placement will legalize it.
+# port buffers
+# a new buffer between two nets at a port goes on the free sites beside its pin, as every other port
+# buffer does in global placement. The output buffers stay FIRM there, and the input buffers become
+# PLACED again, so that repair can size them and detailed placement legalize them.
+source flow/padding.tcl
+source flow/drivers.tcl
+site_map
+set core [$block getCoreArea]
+set scan_input_buffers {}
 proc port_buffer {name input output bterm} {
-  global block buffer_master
+  global block buffer_master core scan_input_buffers
   set inst [odb::dbInst_create $block $buffer_master $name]
   [$inst findITerm A] connect $input
   [$inst findITerm X] connect $output
-  set box [[lindex [$bterm getBPins] 0] getBBox]
-  $inst setLocation [$box xMin] [expr {max([$box yMin], [[$block getCoreArea] yMin])}]
-  $inst setPlacementStatus PLACED
+  set pin [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax])}]
+  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax])}]
+  place_beside $inst $x $y
+  if {[$bterm getIoType] eq "INPUT"} { lappend scan_input_buffers $inst }
 }
 
 set chain 0
@@ -161,6 +171,7 @@ foreach members $chains {
   puts "chain $chain: [llength $members] registers, [[lindex $members 0] getName] to [[lindex $members end] getName]"
   incr chain
 }
+foreach inst $scan_input_buffers { $inst setPlacementStatus PLACED }
 foreach net [$block getNets] {
   if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} { odb::dbNet_destroy $net }
 }

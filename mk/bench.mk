@@ -1,6 +1,5 @@
 # testbench and model cases at every tap count
 BENCH_TAPS := 2 3 4
-BENCH_OTHER_TAPS := 2 3
 BENCH_CASES := tests/cases/model_case
 BENCH_SEED := 1
 BENCH_DIR ?= build/bench_taps
@@ -10,9 +9,13 @@ BENCH_JOBS ?= 4
 BENCH_RUNS ?= model workload gaps latency_tables clamp load_during_traffic
 
 BENCH_DESIGN := $(shell python3 -c 'import json; design = json.load(open("design.json")); \
-  print(design["clocks"][0]["period_ns"], " ".join(design["files"]))')
-BENCH_PERIOD_NS := $(firstword $(BENCH_DESIGN))
-BENCH_RTL := $(wordlist 2,$(words $(BENCH_DESIGN)),$(BENCH_DESIGN))
+  print(design["defines"]["REBINNER_TAPS"], design["clocks"][0]["period_ns"], " ".join(design["files"]))')
+BENCH_BUILD_TAPS := $(word 1,$(BENCH_DESIGN))
+BENCH_PERIOD_NS := $(word 2,$(BENCH_DESIGN))
+BENCH_RTL := $(wordlist 3,$(words $(BENCH_DESIGN)),$(BENCH_DESIGN))
+
+# the signoff bench runs at the build's tap count, and bench-taps at the others
+BENCH_OTHER_TAPS := $(filter-out $(BENCH_BUILD_TAPS),$(BENCH_TAPS))
 
 BENCH_KIT := $(PDK_ROOT)/sky130A/libs.ref
 BENCH_CELLS := $(BENCH_KIT)/sky130_fd_sc_hd/verilog/primitives.v $(BENCH_KIT)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v

@@ -16,7 +16,7 @@ TARGET_FIGURES := $(if $(BENCH_LOG),BENCH_LOG=$(BENCH_LOG),REPORT=$(SIGNOFF_REPO
 
 .PHONY: checks check-manufacturability check-clock-tree check-scan check-four-state check-targets
 .PHONY: check-multiplier check-faults fault-manufacturability fault-clock-tree fault-scan fault-four-state
-.PHONY: fault-targets fault-ir-share fault-multiplier fault-route-checks fault-bench-taps
+.PHONY: fault-targets fault-ir-share fault-multiplier fault-route-checks fault-bench-taps fault-outline fault-outline
 
 checks: check-manufacturability check-clock-tree check-scan check-four-state check-multiplier check-targets
 
@@ -53,7 +53,7 @@ check-targets: | $(CHECK_DIR)
 # each one plants a fault in a copy and passes only when its check fails on it for that reason.
 # where the good database already fails, the planted fault must still worsen its own figure.
 check-faults: fault-manufacturability fault-clock-tree fault-scan fault-four-state fault-targets fault-ir-share \
-  fault-multiplier fault-route-checks fault-bench-taps
+  fault-multiplier fault-route-checks fault-bench-taps fault-outline
 
 # every rule must count more offenders on the damaged database than on the good one
 fault-manufacturability: | $(FAULT_DIR)
@@ -103,11 +103,28 @@ fault-four-state: | $(FAULT_DIR)
 	grep -q 'samples with an unknown control output' $(FAULT_DIR)/four_state.log
 	@echo "PASS fault four-state: ring_out is unknown once its register loses the reset"
 
+# the build's L = 13 + TAPS, and a bench log one cycle past it
+BUILD_LATENCY = $(shell python3 -c 'import json; print(13 + json.load(open("design.json"))["defines"]["REBINNER_TAPS"])')
+FAULT_LATENCY = $(shell echo $$(( $(BUILD_LATENCY) + 1 )))
 fault-targets: | $(FAULT_DIR)
-	! SYNTH_ODB=$(SYNTH_ODB) FLOORPLAN_ODB=$(FLOORPLAN_ODB) BENCH_LOG=tests/cases/latency_18.log \
+	test -n "$(FAULT_LATENCY)"
+	printf 'FIGURE tile_cycles 2048\nFIGURE latency_cycles %s\nBENCH PASS\n' $(FAULT_LATENCY) \
+	  > $(FAULT_DIR)/latency_$(FAULT_LATENCY).log
+	! SYNTH_ODB=$(SYNTH_ODB) FLOORPLAN_ODB=$(FLOORPLAN_ODB) BENCH_LOG=$(FAULT_DIR)/latency_$(FAULT_LATENCY).log \
 	  $(CHECK_OPENROAD) scripts/check_targets.tcl > $(FAULT_DIR)/targets.log 2>&1
-	grep '^FAIL latency' $(FAULT_DIR)/targets.log
-	@echo "PASS fault targets: a latency of 18 cycles fails"
+	grep "^FAIL latency: L = $(FAULT_LATENCY) cycles" $(FAULT_DIR)/targets.log
+	@echo "PASS fault targets: a latency of $(FAULT_LATENCY) cycles fails"
+
+# a floorplan one site wider than the outline of the synthesized netlist
+fault-outline: | $(FAULT_DIR)
+	test -n "$(BUILD_LATENCY)"
+	printf 'FIGURE tile_cycles 2048\nFIGURE latency_cycles %s\nBENCH PASS\n' $(BUILD_LATENCY) > $(FAULT_DIR)/latency_good.log
+	set -o pipefail; FLOORPLAN_ODB=$(FLOORPLAN_ODB) BAD_ODB=$(FAULT_DIR)/outline.odb \
+	  $(CHECK_OPENROAD) tests/cases/widen_die.tcl 2>&1 | grep '^damage:'
+	! SYNTH_ODB=$(SYNTH_ODB) FLOORPLAN_ODB=$(FAULT_DIR)/outline.odb BENCH_LOG=$(FAULT_DIR)/latency_good.log \
+	  $(CHECK_OPENROAD) scripts/check_targets.tcl > $(FAULT_DIR)/outline.log 2>&1
+	grep '^FAIL derived_outline' $(FAULT_DIR)/outline.log
+	@echo "PASS fault outline: a die one site wider than the derived outline fails"
 
 fault-ir-share: | $(FAULT_DIR)
 	! SYNTH_ODB=$(SYNTH_ODB) FLOORPLAN_ODB=$(FLOORPLAN_ODB) REPORT=tests/cases/ir_drop_0p8.json \
@@ -136,14 +153,16 @@ fault-route-checks: | $(FAULT_DIR)
 	  $(FAULT_DIR)/route_checks.log
 	@echo "PASS fault route checks: a net without its wires stops both checks"
 
-# the short bench at three taps against its model case with one expected beat zeroed
+# the short model run at the first of the other tap counts, with one expected beat zeroed
+FAULT_BENCH_TAPS = $(firstword $(BENCH_OTHER_TAPS))
 fault-bench-taps: | $(FAULT_DIR)
+	test -n "$(FAULT_BENCH_TAPS)"
 	rm -rf $(FAULT_DIR)/bench_taps
 	mkdir -p $(FAULT_DIR)/bench_taps/root/tests
 	cp -r tests/cases $(FAULT_DIR)/bench_taps/root/tests/
-	sed -i '2s/.*/00000000/' $(FAULT_DIR)/bench_taps/root/tests/cases/model_case/taps_3/expected.hex
-	! $(MAKE) --no-print-directory bench-taps-3 BENCH_RUNS=model BENCH_DIR=$(FAULT_DIR)/bench_taps \
+	sed -i '2s/.*/00000000/' $(FAULT_DIR)/bench_taps/root/tests/cases/model_case/taps_$(FAULT_BENCH_TAPS)/expected.hex
+	! $(MAKE) --no-print-directory bench-taps-$(FAULT_BENCH_TAPS) BENCH_RUNS=model BENCH_DIR=$(FAULT_DIR)/bench_taps \
 	  BENCH_ROOT=$(abspath $(FAULT_DIR))/bench_taps/root > $(FAULT_DIR)/bench_taps.log 2>&1
-	grep -E '^FAIL TAPS 3 test=model' $(FAULT_DIR)/bench_taps.log
+	grep -E '^FAIL TAPS $(FAULT_BENCH_TAPS) test=model' $(FAULT_DIR)/bench_taps.log
 	grep -q '1 beats differ from expected.hex' $(FAULT_DIR)/bench_taps.log
-	@echo "PASS fault bench taps: one wrong expected beat fails the three-tap model run"
+	@echo "PASS fault bench taps: one wrong expected beat fails the model run at $(FAULT_BENCH_TAPS) taps"

@@ -8,11 +8,11 @@ HANDOFF_LOGS := $(HANDOFF)/logs
 FINAL_FILES := 6_final.odb 6_final.gds 6_final_slow.spef 6_final_fast.spef
 
 .PHONY: handoff handoff-inputs handoff-gds handoff-netlist handoff-lef handoff-liberty handoff-read-back
-.PHONY: handoff-spef handoff-sdc handoff-pin-order handoff-rules
+.PHONY: handoff-spef handoff-sdc handoff-pin-order handoff-rules fault-liberty-derates
 .PHONY: handoff-liberty-ss handoff-liberty-ff handoff-sdc-func handoff-sdc-shift
 
 handoff: handoff-gds handoff-netlist handoff-lef handoff-liberty handoff-spef handoff-sdc \
-  handoff-pin-order handoff-rules handoff-read-back
+  handoff-pin-order handoff-rules handoff-read-back fault-liberty-derates
 
 handoff-inputs:
 	@mkdir -p $(HANDOFF_LOGS)
@@ -41,6 +41,19 @@ handoff-liberty-ss handoff-liberty-ff: handoff-liberty-%: handoff-inputs
 
 handoff-read-back: handoff-lef handoff-liberty
 	HANDOFF_DIR=$(HANDOFF) $(OPENROAD) flow/handoff/read_back.tcl 2>&1 | tee $(HANDOFF_LOGS)/read_back.log
+
+# a slow-corner model written without the derates must fail the read-back's bound
+HANDOFF_FAULTS := $(HANDOFF)/faults
+fault-liberty-derates: handoff-read-back
+	mkdir -p $(HANDOFF_FAULTS)/liberty
+	cp $(HANDOFF)/rebinner.lef $(HANDOFF)/rebinner_ff.lib $(HANDOFF)/ports_ss.rpt $(HANDOFF)/ports_ff.rpt \
+	  $(HANDOFF_FAULTS)/liberty/
+	BAD_LIB=$(HANDOFF_FAULTS)/liberty/rebinner_ss.lib $(OPENROAD) tests/cases/model_without_derates.tcl \
+	  > $(HANDOFF_FAULTS)/liberty_bad.log 2>&1
+	! HANDOFF_DIR=$(HANDOFF_FAULTS)/liberty $(OPENROAD) flow/handoff/read_back.tcl > $(HANDOFF_FAULTS)/read_back_bad.log 2>&1
+	grep -q 'derated port checks more than 0.25 ns optimistic' $(HANDOFF_FAULTS)/read_back_bad.log
+	grep -E '^  (in|ring)_[a-z_]+(\[[0-9]+\])? ss setup ' $(HANDOFF_FAULTS)/liberty/read_back.rpt
+	@echo "PASS fault liberty derates: a slow-corner model written without the derates fails the read-back"
 
 # parasitics of the final stage's extraction
 handoff-spef: handoff-inputs

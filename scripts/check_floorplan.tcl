@@ -1,4 +1,4 @@
-# usage: FLOORPLAN_DB=2_1_floorplan.odb PLACED_DB=3_2_scan.odb openroad -exit scripts/check_floorplan.tcl
+# usage: SYNTH_DB=1_synth.odb FLOORPLAN_DB=2_1_floorplan.odb PLACED_DB=3_2_scan.odb openroad -exit scripts/check_floorplan.tcl
 
 set failed 0
 proc result {name pass text} {
@@ -10,6 +10,13 @@ proc result {name pass text} {
 proc um {value} {
   return [format %.2f [expr {$value / double($::dbu)}]]
 }
+
+# outline derived from the synthesized netlist
+source flow/outline.tcl
+set synthesized [odb::dbDatabase_create]
+odb::read_db $synthesized $::env(SYNTH_DB)
+set outline [outline::derive [[$synthesized getChip] getBlock]]
+outline::report $outline
 
 # utilization at floorplan
 set floorplan [odb::dbDatabase_create]
@@ -24,8 +31,9 @@ foreach inst [$early getInsts] {
 set core [$early getCoreArea]
 set utilization [expr {100.0 * $area / ([$core dx] * double([$core dy]))}]
 result utilization [expr {abs($utilization - 44.0) <= 1.0}] [format "%.2f%% at floorplan, target 44%%" $utilization]
-set aspect [expr {[$core dx] / double([$core dy])}]
-result aspect [expr {abs($aspect - 1.6) <= 0.02}] [format "core %s x %s um, %.3f:1, target 1.6:1" [um [$core dx]] [um [$core dy]] $aspect]
+set die [$early getDieArea]
+set aspect [expr {[$die dx] / double([$die dy])}]
+result aspect [expr {abs($aspect - 1.6) <= 0.02}] [format "die %s x %s um, %.4f:1, target 1.6:1" [um [$die dx]] [um [$die dy]] $aspect]
 
 read_db $::env(PLACED_DB)
 set block [ord::get_db_block]
@@ -33,16 +41,14 @@ set core [$block getCoreArea]
 set die [$block getDieArea]
 
 # outline
-# fixed at the derivative's RTL freeze at the size that 44% utilization gave then; a later
-# netlist must keep it, so the placed design is held to these figures in um.
-set outline {die 0 0 3381.92 2124.32 core 9.20 10.88 3372.72 2113.44}
+set wanted [concat die [dict get $outline die] core [dict get $outline core]]
 set found [list die [um [$die xMin]] [um [$die yMin]] [um [$die xMax]] [um [$die yMax]] \
   core [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um [$core yMax]]]
 set same 1
-foreach want $outline have $found {
+foreach want $wanted have $found {
   if {[string is double -strict $want] ? abs($want - $have) > 0.005 : $want ne $have} { set same 0 }
 }
-result outline $same "$found, frozen $outline"
+result outline $same "$found, derived $wanted"
 set middle_y [expr {([$core yMin] + [$core yMax]) / 2}]
 
 # macros
@@ -199,6 +205,65 @@ foreach bterm [$block getBTerms] {
 }
 result pins [expr {[llength $wrong] == 0}] \
   "in_* west, out_* east, ring_* north, the rest south within 100 um of the centre, clocks on met4, others on met2 or met3 [lrange $wrong 0 9]"
+
+# pin groups
+# the ring pins stand over the west end region, west of bank A0 and its halo, the south pins within
+# the centre channel, and the west and east groups within the spine.
+set a0 [dict get $banks a0]
+set region_east [expr {[[$a0 getBBox] xMin] - [[$a0 getHalo] xMin]}]
+set channel_west [[[dict get $banks b1] getBBox] xMax]
+set channel_east [[[dict get $banks b2] getBBox] xMin]
+set wrong {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set name [$bterm getName]
+  set box [$bterm getBBox]
+  switch -glob $name {
+    in_* - out_* { set inside [expr {[$box yMin] >= $spine_bottom && [$box yMax] <= $spine_top}] }
+    ring_* { set inside [expr {[$box xMin] >= [$core xMin] && [$box xMax] <= $region_east}] }
+    default { set inside [expr {[$box xMin] >= $channel_west && [$box xMax] <= $channel_east}] }
+  }
+  if {!$inside} { lappend wrong $name }
+}
+result "pin groups" [expr {[llength $wrong] == 0}] \
+  "west and east pins within the spine, ring pins west of [um $region_east] um, south pins within the centre channel [um $channel_west] to [um $channel_east] um [lrange $wrong 0 9]"
+
+# port buffers
+# every signal port but the clocks meets exactly one buffer, whose centre lies within 40 um of the
+# pin (the core margin, the cell and a few rows of neighbouring port cells), and every output buffer
+# is fixed there.
+set wrong {}
+set counted 0
+set farthest 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND} || $name in {clk ring_clk}} continue
+  set iterms [[$bterm getNet] getITerms]
+  set output [expr {[$bterm getIoType] eq "OUTPUT"}]
+  set buffer ""
+  if {[llength $iterms] == 1} {
+    set inst [[lindex $iterms 0] getInst]
+    if {[regexp {__(buf|clkbuf)_} [[$inst getMaster] getName]]} { set buffer $inst }
+  }
+  if {$buffer eq ""} {
+    lappend wrong "$name has no single buffer"
+    continue
+  }
+  set pin [$bterm getBBox]
+  set cell [$buffer getBBox]
+  set distance [expr {abs(([$pin xMin] + [$pin xMax] - [$cell xMin] - [$cell xMax]) / 2.0) +
+    abs(([$pin yMin] + [$pin yMax] - [$cell yMin] - [$cell yMax]) / 2.0)}]
+  set farthest [expr {max($farthest, $distance)}]
+  if {$distance > 40 * $dbu} {
+    lappend wrong "$name buffer [um $distance] um away"
+  } elseif {$output && [$buffer getPlacementStatus] ni {FIRM LOCKED FIXED}} {
+    lappend wrong "$name buffer [$buffer getPlacementStatus]"
+  } else {
+    incr counted
+  }
+}
+result "port buffers" [expr {[llength $wrong] == 0}] \
+  "$counted ports with one buffer within 40 um of the pin (farthest [um $farthest] um), output buffers fixed [lrange $wrong 0 9]"
 
 # routing layers
 set tech [ord::get_db_tech]

@@ -18,8 +18,8 @@ set aspect_target 1.6
 set aspect_tolerance 0.02
 set utilization_target 44.0
 set utilization_tolerance 1.0
-set latency_target 17
-set planned_cells 51027
+set outline_tolerance 0.005
+set planned_cells 38566
 set estimated_cells 38000
 set ir_share_pct 0.5
 set failed 0
@@ -77,7 +77,8 @@ proc open_block {file} {
 }
 
 # synthesized netlist
-lassign [cell_figures [open_block $synth_odb]] synth_cells synth_area macros macro_area
+set synth_block [open_block $synth_odb]
+lassign [cell_figures $synth_block] synth_cells synth_area macros macro_area
 if {$synth_cells == 0 || $macros == 0} {
   fail_now "$synth_odb has $synth_cells cells and $macros macros"
 }
@@ -104,6 +105,32 @@ puts [format "  die %.2f x %.2f um, core %.2f x %.2f um" $die_width $die_height 
 set aspect [expr {$die_width / $die_height}]
 verdict outline [expr {$die_width > $die_height && abs($aspect / $aspect_target - 1) <= $aspect_tolerance}] \
   [format "width over height %.3f with the long side west to east, target %.1f within 2%%" $aspect $aspect_target]
+
+# derived outline
+if {[catch {
+  source flow/outline.tcl
+  set derived [outline::derive $synth_block]
+} message]} {
+  fail_now "no outline derived from $synth_odb: $message"
+}
+outline::report $derived
+set mismatches {}
+foreach name {die core} rect [list $die $core] {
+  set placed [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+  foreach corner {x1 y1 x2 y2} value $placed wanted [dict get $derived $name] {
+    set value [expr {$value / double($dbu)}]
+    if {abs($value - $wanted) > $outline_tolerance} {
+      lappend mismatches [format "%s %s %.3f um against %.3f um" $name $corner $value $wanted]
+    }
+  }
+}
+if {[llength $mismatches] == 0} {
+  verdict derived_outline 1 "die and core equal the outline derived from the synthesized netlist\
+within $outline_tolerance um"
+} else {
+  verdict derived_outline 0 "the floorplan differs from the outline derived from the synthesized netlist:\
+[join $mismatches {, }]"
+}
 
 # starting utilization
 # the synthesized cells count, before scan replacement and ties, as the core was sized from them
@@ -162,18 +189,40 @@ if {$report_file ne ""} {
 if {[llength $latencies] == 0} {
   fail_now "no latency_cycles figure"
 }
+
+# latency target
+if {[catch {
+  set handle [open design.json]
+  set design [json::json2dict [read $handle]]
+  close $handle
+} message]} {
+  fail_now "cannot read design.json: $message"
+}
+if {![dict exists $design defines REBINNER_TAPS]} {
+  fail_now "design.json has no REBINNER_TAPS define"
+}
+set taps [dict get $design defines REBINNER_TAPS]
+if {![string is integer -strict $taps]} {
+  fail_now "REBINNER_TAPS is '$taps', not a tap count"
+}
+set latency_target [expr {13 + $taps}]
+
 set latency_good 1
 foreach value $latencies {
   if {![string is double -strict $value] || $value != $latency_target} {
     set latency_good 0
   }
 }
-verdict latency $latency_good "L = [join [lsort -unique $latencies] {, }] cycles, the specification's $latency_target\
-(the bound of 20 is a sign-off goal)"
+verdict latency $latency_good "L = [join [lsort -unique $latencies] {, }] cycles, the specification's 13 + TAPS\
+is $latency_target at TAPS = $taps (the bound of 20 is a sign-off goal)"
 
 # size
-puts [format "size: %d cells synthesized, %.2f times the planned %d and %.2f times the estimated %d, %d in the floorplan" \
-  $synth_cells [expr {double($synth_cells) / $planned_cells}] $planned_cells \
+# the planned size counts the macros as cells, as the synthesis report does, and the estimate
+# leaves them out
+set synth_instances [expr {$synth_cells + $macros}]
+puts [format "size: %d cells and %d macros synthesized, %d in all against the planned %d (%.3f times),\
+the cells %.3f times the estimated %d, %d cells in the floorplan" \
+  $synth_cells $macros $synth_instances $planned_cells [expr {double($synth_instances) / $planned_cells}] \
   [expr {double($synth_cells) / $estimated_cells}] $estimated_cells $floorplan_cells]
 
 if {$failed} {

@@ -75,8 +75,8 @@ max = 2048
 figure = "bench_latency_cycles"
 max = 20
 
-# outline of the area-recovered netlist at 44%: die 3,381.92 x 2,124.32 um, 7,184,280 um2
+# outline of the two-tap netlist at 44%, die at 1.6:1: die 3,329.48 x 2,080.80 um, 6,927,982 um2
 [[goal]]
 figure = "die_area_um2"
-min = 7184200
-max = 7184400
+min = 6927900
+max = 6928100

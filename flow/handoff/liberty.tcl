@@ -22,38 +22,168 @@ read_db $results/6_final.odb
 read_spef $parasitics
 
 # constraints
-# the model is written from a run-time copy of func.sdc without its driving cells. write_timing_model
-# counts a port's driving cell into every arc from that port, the clock ports' into every arc, and at
-# the processor top the pins are driven by the top's own cells and clock tree.
+# the model is written from a run-time copy of func.sdc without its driving cells and loads.
+# write_timing_model counts a port's driving cell into every arc from that port, the clock ports'
+# into every arc, and at the processor top the pins are driven by the top's own cells and clock
+# tree. Its output arcs take the load at the top as a table index, and with the loads left in
+# they counted each output's load twice (about 0.06 ns at ss).
 set objects $::env(OBJECTS_DIR)
 file mkdir $objects
 set stream [open constraints/func.sdc]
 set text [read $stream]
 close $stream
-if {![regsub -all {\nset_driving_cell [^\n]*} $text "\n" text]} {
-  error "constraints/func.sdc has no set_driving_cell to strip"
+foreach command {set_driving_cell set_load} {
+  if {![regsub -all "\\n$command \[^\\n\]*" $text "\n" text]} {
+    error "constraints/func.sdc has no $command to strip"
+  }
 }
 set model_sdc $objects/func_model_$corner.sdc
 set stream [open $model_sdc w]
 puts -nonewline $stream $text
 close $stream
+
+# derates
+# write_timing_model sets every set_timing_derate aside, which would leave the block's on-chip
+# variation out of the model. The derates are therefore recorded as func.sdc sets them, and the
+# block's own delays are written to an SDF, scaled by them (early on the min and late on the max
+# values) and annotated back, so that the model is written from derated delays. Only the forms that
+# an SDF delay can carry are accepted, which are cell and net delays of clock and data paths alike
+# and of both edges, on the whole design or on library cells.
+set derates {}
+foreach command {set_timing_derate_cmd set_timing_derate_cell_cmd set_timing_derate_inst_cmd
+    set_timing_derate_net_cmd} {
+  rename ::sta::$command ::sta::sdc_$command
+}
+proc ::sta::set_timing_derate_cmd {type path edges side factor} {
+  lappend ::derates [list design $type $path $edges $side $factor]
+  sdc_set_timing_derate_cmd $type $path $edges $side $factor
+}
+proc ::sta::set_timing_derate_cell_cmd {cell type path edges side factor} {
+  lappend ::derates [list [get_name $cell] $type $path $edges $side $factor]
+  sdc_set_timing_derate_cell_cmd $cell $type $path $edges $side $factor
+}
+proc ::sta::set_timing_derate_inst_cmd {args} {
+  error "set_timing_derate on an instance cannot be carried into the timing model"
+}
+proc ::sta::set_timing_derate_net_cmd {args} {
+  error "set_timing_derate on a net cannot be carried into the timing model"
+}
 set ::clock_tree_built 1
 read_sdc $model_sdc
+foreach command {set_timing_derate_cmd set_timing_derate_cell_cmd set_timing_derate_inst_cmd
+    set_timing_derate_net_cmd} {
+  rename ::sta::$command {}
+  rename ::sta::sdc_$command ::sta::$command
+}
+
+set factors {}
+foreach record $derates {
+  lassign $record target type path edges side factor
+  if {$type eq "cell_check" || $edges ne "rise_fall"} {
+    error "set_timing_derate $type $edges on $target cannot be carried into the timing model"
+  }
+  dict set factors $target $type $side $path $factor
+}
+set scale {}
+dict for {target types} $factors {
+  dict for {type sides} $types {
+    foreach side {min max} {
+      if {![dict exists $sides $side clk] || ![dict exists $sides $side data]
+          || [dict get $sides $side clk] != [dict get $sides $side data]} {
+        error "set_timing_derate $type $side on $target differs between clock and data paths or is unset"
+      }
+      dict set scale $target $type $side [dict get $sides $side data]
+    }
+  }
+}
+foreach type {cell_delay net_delay} {
+  if {![dict exists $scale design $type]} { error "func.sdc sets no $type derate on the whole design" }
+}
+
+# the SDF writer escapes the hierarchy divider in the flat instance names, and the reader then
+# finds none of those cells and only some of their pins, so the escapes are taken out. Every
+# delay must come back annotated, or the model would mix derated and nominal arcs.
+set nominal_sdf $objects/rebinner_$corner.sdf
+set derated_sdf $objects/rebinner_${corner}_derated.sdf
+write_sdf -digits 5 -no_timestamp -no_version $nominal_sdf
+set input [open $nominal_sdf]
+set output [open $derated_sdf w]
+set cell_type ""
+set scaled 0
+set triple {\((-?[0-9]+\.[0-9]+)::(-?[0-9]+\.[0-9]+)\)}
+while {[gets $input line] >= 0} {
+  set line [string map {\\/ /} $line]
+  if {[regexp {^\s*\(CELLTYPE "([^"]+)"\)$} $line -> cell_type]} {
+    puts $output $line
+    continue
+  }
+  if {[regexp {^\s*\((INTERCONNECT|IOPATH) } $line -> kind]} {
+    if {$kind eq "INTERCONNECT"} {
+      set factor [dict get $scale design net_delay]
+    } elseif {[dict exists $scale $cell_type cell_delay]} {
+      set factor [dict get $scale $cell_type cell_delay]
+    } else {
+      set factor [dict get $scale design cell_delay]
+    }
+    set matches [regexp -all -indices -inline $triple $line]
+    set empty [regexp -all {\(\)} $line]
+    if {![llength $matches] || [llength $matches] / 3 + $empty != [regexp -all {\(} $line] - 1} {
+      error "$nominal_sdf: unread delay line '$line'"
+    }
+    for {set index [expr {[llength $matches] - 3}]} {$index >= 0} {incr index -3} {
+      lassign [lrange $matches $index [expr {$index + 2}]] whole early late
+      lassign $whole first last
+      set early [string range $line {*}$early]
+      set late [string range $line {*}$late]
+      set line [string replace $line $first $last [format "(%.5f::%.5f)" \
+        [expr {$early * [dict get $factor min]}] [expr {$late * [dict get $factor max]}]]]
+    }
+    incr scaled
+  }
+  puts $output $line
+}
+close $input
+close $output
+read_sdf $derated_sdf
+sta::redirect_string_begin
+report_annotated_delay
+set annotation [sta::redirect_string_end]
+if {![regexp {\n-+\n\s*([0-9]+)\s+([0-9]+)\s+([0-9]+)\s*$} $annotation -> total annotated missing]
+    || $annotated != $scaled || $missing != 0} {
+  error "the derated delays annotate only part of the block:\n$annotation"
+}
+puts "derates from func.sdc: $scale"
+puts "annotated $annotated of $total cell and net delays, scaled by the derates"
 
 # model
 write_timing_model -library_name rebinner_$corner -cell_name rebinner $handoff/rebinner_$corner.lib
+sta::remove_delay_slew_annotations
 
 # block timing of the ports
-# the mean register clock arrival is taken from the clock pins, as the model's arcs are, for the
-# read-back. Reading func.sdc on top then puts the driving cells back, which OpenSTA cannot remove,
-# so the model has to be written first. The ports are timed as sign-off reads func.sdc, once with
-# its derates and once without.
+# every port budget in func.sdc counts from the clock arrival at one register near the mean
+# arrival. For the read-back that arrival is taken as the model's arcs see it, from the clock
+# pins without a driving cell, early and late, with the derates and without. Reading func.sdc on
+# top then puts the driving cells and loads back, which OpenSTA cannot remove, so the model has
+# to be written first. The ports are timed as sign-off reads func.sdc, once with its derates and
+# once without.
 set report [open $handoff/ports_$corner.rpt w]
 puts $report "corner $corner"
+set references {}
 foreach clock {clk ring_clk} {
-  puts $report "mean_arrival $clock [format %.3f [mean_clock_arrival $clock]]"
+  dict set references $clock [lindex [at_mean_arrival $clock] end]
+}
+foreach derate {derated nominal} {
+  if {$derate eq "nominal"} { unset_timing_derate }
+  dict for {clock pin} $references {
+    set arrivals [lmap side {min max} { format %.3f [get_property $pin arrival_${side}_rise] }]
+    puts $report "reference $clock [get_full_name $pin] $derate $arrivals"
+  }
 }
 read_sdc constraints/func.sdc
+
+# a port load set after timing has run drops the parasitics of that port's net, so the
+# parasitics are read again now that func.sdc has put the loads back
+read_spef $parasitics
 
 proc port_slack {port path_delay} {
   if {[get_property $port direction] eq "input"} {

@@ -72,14 +72,15 @@ set_propagated_clock [all_clocks]
 
 # block timing of the ports
 set flat {}
-set means {}
+set references {}
 set number {(-?[0-9]+\.[0-9]+|none)}
 foreach corner {ss ff} {
   set stream [open $handoff/ports_$corner.rpt]
   foreach line [split [read $stream] \n] {
     if {$line eq "" || $line eq "corner $corner"} continue
-    if {[regexp {^mean_arrival (ring_clk|clk) (-?[0-9]+\.[0-9]+)$} $line -> clock time]} {
-      dict set means $corner $clock $time
+    if {[regexp {^reference (ring_clk|clk) \S+ (derated|nominal) (-?[0-9]+\.[0-9]+) (-?[0-9]+\.[0-9]+)$} $line -> \
+        clock derate early late]} {
+      dict set references $corner $derate $clock [list $early $late]
     } elseif {[regexp "^port (\\S+) (input|output) $number $number $number $number\$" $line -> port direction \
         setup hold nominal_setup nominal_hold]} {
       dict set flat $port direction $direction
@@ -92,8 +93,12 @@ foreach corner {ss ff} {
     }
   }
   close $stream
-  foreach clock {clk ring_clk} {
-    if {![dict exists $means $corner $clock]} { error "ports_$corner.rpt: no mean arrival of $clock" }
+  foreach derate {derated nominal} {
+    foreach clock {clk ring_clk} {
+      if {![dict exists $references $corner $derate $clock]} {
+        error "ports_$corner.rpt: no $derate reference arrival of $clock"
+      }
+    }
   }
 }
 dict for {port values} $flat {
@@ -120,20 +125,23 @@ proc group_of {port} {
 }
 
 # comparison
-# port budgets count from the mean clock arrival at the registers, which the models carry inside
-# their arcs. The wrapper's port delays count from the clock pin, so the mean arrival of the
-# corner is taken off the read-back slack before the two are compared.
+# port budgets count from the clock arrival at a reference register, which the models carry
+# inside their arcs, while the wrapper's port delays count from the clock pin. The reference
+# arrival is therefore taken off the read-back slack before the two are compared, late where
+# it launches the data (input setup, output hold) and early where it captures, as sign-off
+# sees it with the derates and without.
 set rows {}
 foreach derate {derated nominal} {
   if {$derate eq "nominal"} { unset_timing_derate }
   foreach port [lsort -dictionary [dict keys $flat]] {
     set clock [expr {[string match ring_* $port] ? "ring_clk" : "clk"}]
     foreach corner {ss ff} {
+      lassign [dict get $references $corner $derate $clock] early late
       foreach check {setup hold} path_delay {max min} {
         set block [dict get $flat $port $corner $derate $check]
         set model [port_slack [get_ports $port] $corner $path_delay]
-        set sign [expr {($check eq "setup") == ([dict get $flat $port direction] eq "input") ? -1 : 1}]
-        set offset [format %.3f [expr {$sign * [dict get $means $corner $clock]}]]
+        set launch [expr {($check eq "setup") == ([dict get $flat $port direction] eq "input")}]
+        set offset [format %.3f [expr {$launch ? -$late : $early}]]
         if {$block eq "none" || $model eq "none"} {
           set difference [expr {$block eq $model ? "-" : "missing"}]
         } else {
@@ -177,24 +185,28 @@ foreach key [lsort [dict keys $summary]] {
     [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [llength $values]]
 }
 
-# agreement
-# write_timing_model sets the derates aside, so the models are held to the block's timing without
-# derates. A scalar model sees no input slew and gives one clock-to-output table for min and max,
-# which leaves up to about 0.2 ns at ss, so 0.25 ns is allowed. The resets are bounded in func.sdc
-# by set_max_delay -ignore_clock_latency to their synchronizers, which a model can only give as a
-# setup arc at the clock pin, so they are reported and not held to it.
+# bound
+# a model must never show more slack than the block it stands for. The models are written with
+# the block's derates, so every port check, the resets included, is held to the block's derated
+# timing, and the read-back fails where the model's slack exceeds it by more than 0.25 ns. That
+# much is allowed because a scalar model sees no input slew. The wrapper's derates apply to the
+# models' clock-to-output arcs as well, as the chip's will. That counts the block's variation
+# twice on output setup, and output hold needs it, because each clock-to-output arc has one table
+# for min and max, taken from the late paths. The differences without derates are reported and
+# not bounded, since a model that carries the derates is pessimistic against them by design.
 set tolerance 0.25
-set apart {}
+set optimistic {}
 dict for {key values} $rows {
-  set difference [lindex $values end]
-  if {[group_of [lindex $key 0]] ne "resets" && [string is double -strict $difference]
-      && abs($difference) > $tolerance} {
-    lappend apart "$key $difference"
+  set difference [lindex $values 3]
+  if {[string is double -strict $difference] && $difference > $tolerance} {
+    lappend optimistic "$key $difference"
   }
 }
 puts $report ""
-puts $report "port checks more than $tolerance ns apart without derates: [llength $apart]"
-foreach line $apart { puts $report "  $line" }
+puts $report "derated port checks more than $tolerance ns optimistic: [llength $optimistic]"
+foreach line $optimistic { puts $report "  $line" }
 close $report
 if {[llength $missing]} { error "timed on one side only: [join $missing {, }]" }
-if {[llength $apart]} { error "[llength $apart] port checks more than $tolerance ns apart, see $handoff/read_back.rpt" }
+if {[llength $optimistic]} {
+  error "[llength $optimistic] derated port checks more than $tolerance ns optimistic, see $handoff/read_back.rpt"
+}
