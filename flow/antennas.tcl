@@ -47,7 +47,10 @@ while {[check_antennas -report_file $report] && $rounds < 3} {
     }
   }
 
-  repair_antennas -iterations 1 -ratio_margin 10
+  # later rounds repair only the nets over the rule. With the margin there, the repair's own estimate
+  # took two trunks near the rule into the second round on the first two-tap layout and removed
+  # their wiring, which that round cannot route again.
+  repair_antennas -iterations 1 -ratio_margin [expr {$rounds == 0 ? 10 : 0}]
   puts "round [expr {$rounds + 1}], diodes added: [expr {[diode_count] - $diodes_before}]"
 
   # the repair leaves every cell with a repaired pin PLACED, clock cells included
