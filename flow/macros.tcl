@@ -151,6 +151,26 @@ set table_width [expr {[$table_master getWidth] / double($dbu)}]
 set table_height [expr {[$table_master getHeight] / double($dbu)}]
 set spine_middle [expr {($south_bottom + $bank_height + $north_bottom) / 2.0}]
 set table_bottom [snap_top [expr {$spine_middle - $table_height / 2.0}] $table_height]
+
+# the south edge of a table carries port 0 pins on met4, which the router reaches by a via from the
+# met3 track below it. With that edge 0.40 um above the track the via's met4 came within 0.25 um of
+# the macro's obstruction, 27 spacing faults in the first two-tap route, where release 2.0's tables
+# had the edge 0.02 um above a track. A table therefore takes the top position on the 6.9 um grid
+# nearest the spine's middle whose south edge lies at most 0.05 um above a met3 track.
+lassign [[$block findTrackGrid [[ord::get_db_tech] findLayer met3]] getGridPatternY 0] met3_origin met3_count met3_step
+set met3_origin [expr {$met3_origin / double($dbu)}]
+set met3_step [expr {$met3_step / double($dbu)}]
+set best ""
+for {set step -12} {$step <= 12} {incr step} {
+  set bottom [expr {$table_bottom + 6.9 * $step}]
+  set phase [expr {round(1000 * fmod($bottom - $met3_origin + 100 * $met3_step, $met3_step)) / 1000.0}]
+  if {$phase >= $met3_step} { set phase 0.0 }
+  if {$phase > 0.05} continue
+  if {$best eq "" || abs($step) < abs([lindex $best 0])} { set best [list $step $bottom $phase] }
+}
+if {$best eq ""} { error "no table position within 12 grid steps has its south edge on a met3 track" }
+lassign $best step table_bottom phase
+puts [format "tables: south edge %.3f um, %.3f um above a met3 track, %d grid steps from the middle" $table_bottom $phase $step]
 set middle [expr {($core_left + $core_right) / 2.0}]
 foreach inst $tables {
   if {[string match -nocase *tap* [$inst getName]]} {
