@@ -426,12 +426,16 @@ bank 3 as a channel does for the bank to its west, together with the output
 stage. The west end region needs no port 1 wiring, because lane 1 of bank 0
 uses the channel east of its column.
 
-The spine holds both tables at mid-height, 397.50 um tall, with 375.30 um to
-the south row and 370.06 um to the north row. The port 0 corridors therefore
-keep about 340 um of rows above and below each table beside the halos. The
+The spine holds both tables near mid-height, 397.50 um tall, with 396.00 um to
+the south row and 349.36 um to the north row. The port 0 corridors therefore
+keep over 300 um of rows above and below each table beside the halos. A table's
+south edge lies 0.02 um above a met3 track, as in release 2.0, because at
+0.40 um above one the vias that reach its port 0 pins on met4 broke the met4
+spacing to the macro (27 faults in the ninth whole sign-off run), so the
+tables stand three 6.9 um steps north of the middle. The
 tables are 1,400.63 um apart (x = 965.91 to 2,366.54 um), and the lanes and
-the sequencer lie between them. In the detailed placement of the ninth whole
-sign-off run the lanes have 307,357 um2 of cells, 19% of the area between the
+the sequencer lie between them. In the first two-tap detailed placement, with
+the tables at the middle, the lanes have 307,357 um2 of cells, 19% of the area between the
 tables, and 98% of each lane's cells lie between x = 1,023 and 2,385 um.
 
 Macros
@@ -1103,8 +1107,8 @@ before the registers, so paths into the gates' enables have that much less time.
 Results
 ~~~~~~~
 
-The tree stage of the ninth whole sign-off run built the following tree on
-the two-tap placement.
+The tree stage of the ninth whole sign-off run (commit c0ff4d6) built the
+following tree on the two-tap placement.
 
 .. list-table:: Clock trees of the two-tap placement
    :header-rows: 1
@@ -1142,90 +1146,42 @@ the two-tap placement.
      - (778.0, 1,407.6) um, two ``clkbuf_16`` over 1,358 um from the port
        buffer
 
-Before balancing, the 134 taps had their sinks at 2.513 to 3.725 ns. The
-balance step added 121 cells (100 ``clkbuf_1`` and 21 ``clkbuf_4``), after
-which the sinks arrived at 3.101 to 3.711 ns. These figures include the 5%
-late derate of the constraints. The clock network has 1,046 cells.
+The first two-tap tree, built before the changes below on the same placement
+in a development run of the flow, put 13 taps behind one ``clkbuf_16`` half
+buffer, which took 0.58 ns with a 0.5 ns slew, and its ``clkbuf_1`` balance
+cells took 0.69 to 0.76 ns against the 0.59 ns that the balance step assumed,
+so balanced taps overtook the latest one. ``scripts/check_clock_tree.tcl`` on
+that tree database, with parasitics that ``estimate_parasitics -placement``
+wrote, gave 3.568 ns of insertion delay and 0.603 ns of skew, against 3.387
+and 0.440 ns for release 2.0 at the same stage (routed, release 2.0 gave
+3.358 and 0.569 ns).
 
-.. list-table:: Insertion delay and skew of ``clk`` at ss
+Each half buffer now drives at most four taps, the balance thresholds are
+those read on the two-tap placement, and the stage prints the delay of each
+balance cell that it placed and takes back any cell that makes its tap later
+than the latest tap before balance.
+
+.. list-table:: Tree stage of the ninth whole sign-off run, ``clk`` at ss with 5% late derate
    :header-rows: 1
 
    * - figure
-     - release 2.0, tree stage
-     - release 2.0, routed and extracted
-     - two taps, tree stage
-   * - core clock pins
-     - 6,028
-     - 6,028
-     - 4,716
-   * - earliest sink
-     - 2.947 ns
-     - 2.789 ns
-     - 2.964 ns
-   * - insertion delay
-     - 3.387 ns
-     - 3.358 ns
-     - 3.568 ns
-   * - skew
-     - 0.440 ns
-     - 0.569 ns
-     - 0.603 ns
+     - value
+   * - latest tap before balance
+     - 3.352 ns (3.725 ns on the first two-tap tree)
+   * - balance cells
+     - 75 ``clkbuf_4`` (0.366 to 0.396 ns), 18 ``clkbuf_8`` (0.289 to 0.323 ns)
+       and 10 ``clkbuf_1`` (0.689 to 0.712 ns), none taken back
+   * - sinks after balance
+     - 2.848 to 3.303 ns, a spread of 0.455 ns
+   * - margins at the tree stage
+     - 0.197 ns of insertion delay and 0.145 ns of skew, in the stage's own
+       placement estimate
+   * - clock network
+     - 1,034 cells
 
-All figures are those of ``scripts/check_clock_tree.tcl``. The release 2.0
-figures come from the databases of the eighth whole sign-off run and the
-two-tap figures from the tree database of the ninth. At the tree stage the
-check reads parasitics that ``estimate_parasitics -placement`` wrote from the
-tree database.
-
-The two-tap tree misses both targets at the tree stage, by 0.068 ns of
-insertion delay and 0.003 ns of skew. The latest sinks are the writer's input
-registers at the west edge, whose clock passes the writer's gate and one of
-the ``clkbuf_1`` balance cells. Apart from the writer, the latest sinks arrive
-at 3.514 ns, in the transpose buffer, the control registers and the table
-store. From the tree stage to the routed database, release 2.0 lost 0.029 ns
-of insertion delay and gained 0.129 ns of skew. A two-tap tree that moved the
-same way would miss both targets after routing, so its figures must be read
-again on the routed database.
-
-.. list-table:: Stages to the latest sink at ss, two-tap tree stage, placement parasitics
-   :header-rows: 1
-
-   * - part
-     - cells
-     - wire
-     - delay (ns)
-   * - port and port buffer
-     - ``buf_2`` driver, ``clkbuf_16``
-     - 550 um
-     - 0.46
-   * - trunk to the hub
-     - two ``clkinv_16``
-     - 556 um and the hub net
-     - 0.49
-   * - levels 1 and 2
-     - ``clkinv_16``
-     - 765 and 556 um
-     - 0.62
-   * - writer clock gate
-     - ``sdlclkp_4``
-     - 10 um
-     - 0.66
-   * - inverter below the gate and balance cell
-     - ``clkinv_16``, ``clkbuf_1``
-     - 431 and 6 um
-     - 0.74
-   * - tap
-     - ``clkinv_16``
-     - 415 um
-     - 0.29
-   * - leaf
-     - ``clkbuf_16``
-     - 16 sinks
-     - 0.32
-   * - total
-     - ten cells
-     - 3.3 mm
-     - 3.57
+These are the tree stage's own figures. The ninth run stopped in the ECO
+before the routed tree was extracted, so insertion delay and skew have not
+been read on a routed two-tap database.
 
 The H-tree replaced a trunk to eight regional roots with trees of the tree
 builder. The two were compared on the placement of the *Second whole sign-off

@@ -446,6 +446,17 @@ design area that OpenROAD reports (cells and macros) and its share of the core.
      - 0
      - 0 router violations, 0 antenna nets; 0 trunk shapes below met3
      - 3.324 mm2 with decap aside
+   * - ninth whole sign-off run, two taps: clean checkout of c0ff4d6, empty build folder, stopped
+       in the ECO after 91 minutes (DPL-0036), no sign-off
+     - 38,566 cells
+     - antenna diodes
+     - +0.258 (flow, global route)
+     -
+     - +0.090 (flow, global route)
+     - 0
+     - 27 router violations after the signal route, 50 after the diode rounds, all met4 spacing
+       at the tables' south edges; 0 antenna nets
+     - 3.192 mm2, 47%, at global route
 
 The trial route's ECO round (extracted) moved setup to -1.356 ns (TNS -121.0 ns) and hold
 to +0.015 ns at ff, with no router marker and no antenna net left; see *Trial route ECO*.
@@ -461,4 +472,4 @@ behind the SRAM pins*, *Clock tree built by script*, *Outline at RTL freeze*, *R
 *Clock trunks kept on met3 and met4 at global route*,
 *Synthesis mapping and the planned size* (adder map with the delay script), *Clock tree from a
 stage budget*, *Liberty views and their read-back*, *Clock trunks routed first on met3 and met4*, *Route of the fixed RTL with the
-budgeted tree*, *Third whole sign-off run*, *Fourth whole sign-off run*, *Fifth whole sign-off run*, *Area recovery of the lane arithmetic*, *Sixth whole sign-off run*, *Seventh whole sign-off run*, *Trial synthesis at two and three taps*, *Eighth whole sign-off run*.
+budgeted tree*, *Third whole sign-off run*, *Fourth whole sign-off run*, *Fifth whole sign-off run*, *Area recovery of the lane arithmetic*, *Sixth whole sign-off run*, *Seventh whole sign-off run*, *Trial synthesis at two and three taps*, *Eighth whole sign-off run*, *Ninth whole sign-off run*.
