@@ -283,11 +283,12 @@ outline was also derived again from the two-tap netlist.
        run), and the tap balance thresholds were read on that placement. A new
        outline and fewer lane sinks can move skew past 0.6 ns.
      - minor
-     - The balance delays are read again on the new placement, and insertion
-       delay and skew are judged after the tree stage and after global routing
-       with extraction, before detailed routing.
-     - ``make check-clock-tree`` at the tree stage and on the routed database,
-       in the record of the ninth whole sign-off run
+     - The balance delays are read again on the new placement, the tree stage
+       prints its own estimate of the sinks, and insertion delay and skew are
+       judged on the routed and extracted database.
+     - ``make check-clock-tree`` on the routed database of the tenth whole
+       sign-off run (3.124 ns and 0.530 ns), with the tree stage's figures in
+       its record
    * - 25
      - Other tap counts left untested. The bench target for the other tap
        counts named 2 and 3, so a build at two taps would stop simulating four

@@ -1107,7 +1107,7 @@ before the registers, so paths into the gates' enables have that much less time.
 Results
 ~~~~~~~
 
-The tree stage of the ninth whole sign-off run (commit c0ff4d6) built the
+The tree stage of the tenth whole sign-off run (commit 74d9cda) built the
 following tree on the two-tap placement.
 
 .. list-table:: Clock trees of the two-tap placement
@@ -1121,67 +1121,70 @@ following tree on the two-tap placement.
    * - ungated ``clk`` tree
      - 1,787
      - 6
-     - 321
-     - hub at (1,746.4, 1,032.8) um, two ``clkinv_16`` over 1,102 um from
+     - 297
+     - hub at (1,746.4, 1,041.4) um, two ``clkinv_16`` over 1,111 um from
        the port buffer
    * - lane 0 gate
      - 1,430
      - 4
-     - 158
-     - hub, 54 um away
+     - 145
+     - hub, 61 um away
    * - lane 1 gate
      - 1,430
-     - 4
-     - 170
-     - hub, 148 um away
+     - 2
+     - 130
+     - hub, 347 um away
    * - writer gate
      - 69
      - 2
-     - 10
-     - second-level node, 720 um away
+     - 9
+     - second-level node, 765 um away
    * - ``ring_clk`` tree
      - 143
      - 6
-     - 18
-     - (778.0, 1,407.6) um, two ``clkbuf_16`` over 1,358 um from the port
+     - 15
+     - (764.9, 1,419.8) um, two ``clkbuf_16`` over 1,333 um from the port
        buffer
 
-The first two-tap tree, built before the changes below on the same placement
-in a development run of the flow, put 13 taps behind one ``clkbuf_16`` half
-buffer, which took 0.58 ns with a 0.5 ns slew, and its ``clkbuf_1`` balance
-cells took 0.69 to 0.76 ns against the 0.59 ns that the balance step assumed,
-so balanced taps overtook the latest one. ``scripts/check_clock_tree.tcl`` on
-that tree database, with parasitics that ``estimate_parasitics -placement``
-wrote, gave 3.568 ns of insertion delay and 0.603 ns of skew, against 3.387
-and 0.440 ns for release 2.0 at the same stage (routed, release 2.0 gave
-3.358 and 0.569 ns).
+The first two-tap tree, built before the changes below in a development run
+of the flow on the first two-tap placement, put 13 taps behind one
+``clkbuf_16`` half buffer, which took 0.58 ns with a 0.5 ns slew, and its
+``clkbuf_1`` balance cells took 0.69 to 0.76 ns against the 0.59 ns that the
+balance step assumed, so balanced taps overtook the latest one.
+``scripts/check_clock_tree.tcl`` on that tree database, with parasitics that
+``estimate_parasitics -placement`` wrote, gave 3.568 ns of insertion delay and
+0.603 ns of skew, against 3.387 and 0.440 ns for release 2.0 at the same stage
+(routed, release 2.0 gave 3.358 and 0.569 ns).
 
 Each half buffer now drives at most four taps, the balance thresholds are
 those read on the two-tap placement, and the stage prints the delay of each
 balance cell that it placed and takes back any cell that makes its tap later
 than the latest tap before balance.
 
-.. list-table:: Tree stage of the ninth whole sign-off run, ``clk`` at ss with 5% late derate
+.. list-table:: ``clk`` at ss in the tenth whole sign-off run
    :header-rows: 1
 
    * - figure
      - value
-   * - latest tap before balance
-     - 3.352 ns (3.725 ns on the first two-tap tree)
+   * - latest tap before balance, tree stage with 5% late derate
+     - 3.487 ns (3.725 ns on the first two-tap tree)
    * - balance cells
-     - 75 ``clkbuf_4`` (0.366 to 0.396 ns), 18 ``clkbuf_8`` (0.289 to 0.323 ns)
-       and 10 ``clkbuf_1`` (0.689 to 0.712 ns), none taken back
-   * - sinks after balance
-     - 2.848 to 3.303 ns, a spread of 0.455 ns
-   * - margins at the tree stage
-     - 0.197 ns of insertion delay and 0.145 ns of skew, in the stage's own
-       placement estimate
+     - 65 ``clkbuf_4`` (0.365 to 0.394 ns), 40 ``clkbuf_1`` (0.688 to 0.715 ns)
+       and 2 ``clkbuf_8`` (0.321 to 0.323 ns), none taken back
+   * - sinks after balance, tree stage
+     - 2.906 to 3.464 ns, a spread of 0.558 ns
+   * - sinks on the final database with its slow extraction, no derate
+     - 2.594 to 3.124 ns over 4,716 sinks, so 3.124 ns of insertion delay
+       and 0.530 ns of skew (``make check-clock-tree``)
    * - clock network
-     - 1,034 cells
+     - 958 cells at the ECO
 
-These are the tree stage's own figures. The ninth run stopped in the ECO
-before the routed tree was extracted, so insertion delay and skew have not
-been read on a routed two-tap database.
+The routed tree leaves margins of 0.376 ns to the insertion target and
+0.070 ns to the skew target. Its earliest sinks are the east output
+registers and its latest the writer's, whose two taps got a ``clkbuf_8``. A
+balance cell loads its feed less than the tap inverter, so the taps without a
+cell arrive earlier once the cells are in, and the writer's taps ended up
+the latest.
 
 The H-tree replaced a trunk to eight regional roots with trees of the tree
 builder. The two were compared on the placement of the *Second whole sign-off

@@ -52,7 +52,11 @@ fault-liberty-derates: handoff-read-back
 	  > $(HANDOFF_FAULTS)/liberty_bad.log 2>&1
 	! HANDOFF_DIR=$(HANDOFF_FAULTS)/liberty $(OPENROAD) flow/handoff/read_back.tcl > $(HANDOFF_FAULTS)/read_back_bad.log 2>&1
 	grep -q 'derated port checks more than 0.25 ns optimistic' $(HANDOFF_FAULTS)/read_back_bad.log
-	grep -E '^  (in|ring)_[a-z_]+(\[[0-9]+\])? ss setup ' $(HANDOFF_FAULTS)/liberty/read_back.rpt
+	grep -E '^  (in|ring)_[a-z_]+(\[[0-9]+\])? ss setup ' $(HANDOFF_FAULTS)/liberty/read_back.rpt \
+	  | cut -d' ' -f3 | sort > $(HANDOFF_FAULTS)/over_bound.txt
+	# a port that the block's own views already put over the bound does not count for the fault
+	{ grep -E '^  [a-z_]+(\[[0-9]+\])? ss setup ' $(HANDOFF)/read_back.rpt || true; } | cut -d' ' -f3 | sort \
+	  | comm -23 $(HANDOFF_FAULTS)/over_bound.txt - | grep .
 	@echo "PASS fault liberty derates: a slow-corner model written without the derates fails the read-back"
 
 # parasitics of the final stage's extraction

@@ -457,13 +457,24 @@ design area that OpenROAD reports (cells and macros) and its share of the core.
      - 27 router violations after the signal route, 50 after the diode rounds, all met4 spacing
        at the tables' south edges; 0 antenna nets
      - 3.192 mm2, 47%, at global route
+   * - tenth whole sign-off run, release 3.0: clean checkout of 74d9cda, empty build folder, one
+       command of 82 minutes, SIGNOFF PASS, ``--release`` PASS
+     - 38,566 cells
+     - synthesis to GDS, sign-off in both modes, hand-off views (read-back over its bound on
+       ``ring_rst_n``)
+     - +0.328 (sign-off); +0.055 (flow constraints)
+     - 0
+     - +0.077
+     - 0
+     - 0 router violations, 0 antenna nets
+     - 3.189 mm2 with decap and fill aside, 46.8%
 
 The trial route's ECO round (extracted) moved setup to -1.356 ns (TNS -121.0 ns) and hold
 to +0.015 ns at ff, with no router marker and no antenna net left; see *Trial route ECO*.
 
 ``runs/signoff.csv`` holds the figures that ``signoff run signoff/rebinner.toml --record`` wrote in
-the eighth whole sign-off run (commit e33b163), equal to those of the sixth and seventh; it is
-generated and not edited.
+the tenth whole sign-off run (commit 74d9cda), the two-tap build of release 3.0; it is generated
+and not edited.
 
 Records: *Synthesis mapping and the planned size*, *First placement of the full RTL*,
 *Clock tree on the placed design*, *Global route of the clock tree database*, *Trial route of the first placement*, *Registers
@@ -472,4 +483,4 @@ behind the SRAM pins*, *Clock tree built by script*, *Outline at RTL freeze*, *R
 *Clock trunks kept on met3 and met4 at global route*,
 *Synthesis mapping and the planned size* (adder map with the delay script), *Clock tree from a
 stage budget*, *Liberty views and their read-back*, *Clock trunks routed first on met3 and met4*, *Route of the fixed RTL with the
-budgeted tree*, *Third whole sign-off run*, *Fourth whole sign-off run*, *Fifth whole sign-off run*, *Area recovery of the lane arithmetic*, *Sixth whole sign-off run*, *Seventh whole sign-off run*, *Trial synthesis at two and three taps*, *Eighth whole sign-off run*, *Ninth whole sign-off run*.
+budgeted tree*, *Third whole sign-off run*, *Fourth whole sign-off run*, *Fifth whole sign-off run*, *Area recovery of the lane arithmetic*, *Sixth whole sign-off run*, *Seventh whole sign-off run*, *Trial synthesis at two and three taps*, *Eighth whole sign-off run*, *Ninth whole sign-off run*, *Tenth whole sign-off run*.
