@@ -4,7 +4,7 @@ Rebinner slice: integration notes
 
 The rebinner is hardened flat in sky130hd as the level ``rebinner``, with ten
 SRAM macros of the kit inside it, and the processor places four copies. The die
-is 3,381.92 by 2,124.32 um. The core is inset from it by 9.2 um on the west and
+is 3,329.48 by 2,080.80 um. The core is inset from it by 9.2 um on the west and
 east sides and by 10.88 um on the north and south sides. The outline is fixed.
 Coordinates below are in um from the lower-left corner of the die.
 
@@ -13,21 +13,22 @@ origin must lie on the chip's reserved-track period of 4.6 um in x, so that its
 reserved met4 tracks continue the chip's, and on the chip's met5 strap grid in
 y, so that its supply straps continue the chip's straps.
 
-These notes describe release 2.0. Its measured figures are from the eighth
-whole sign-off run (commit e33b163), the release run, whose verdict was
-SIGNOFF PASS (*Darling-RBN rebinner slice*, section Status). Figures of
-release 1.1 are from the fifth whole sign-off run (commit e27300d). Release 2.0
-keeps the function, the ports, their order along each edge and the port
-budgets of release 1.1, and every view of the block changes (see Changes since
-release 1.1).
+These notes describe release 3.0, the build at two radial taps (commit
+74d9cda). Its figures are from the tenth whole sign-off run, made
+from a clean checkout of that commit, whose verdict was SIGNOFF PASS
+(*Darling-RBN rebinner slice*, section Status). Figures of release 2.0 are from
+the eighth whole sign-off run (commit e33b163). Release 3.0 keeps the ports,
+their order along each edge, the clocks and the port budgets of release 2.0.
+The latency, the use of the tap table, the outline, the pin positions and every
+view of the block change (see Changes since release 2.0).
 
 Pins
 ====
 
 Every signal pin sits at the die edge. The table gives the centres of the first
-and last pin of each group along its edge, read from the final database, where
-every pin matches its rectangle in the pin order file of the hand-off. That
-file gives the exact position of every pin.
+and last pin of each group along its edge. The pin stage of the tenth whole
+sign-off run placed all 96 signal pins exactly at their rectangles in the pin
+order file of the hand-off, which gives the exact position of every pin.
 
 .. list-table::
    :header-rows: 1
@@ -45,57 +46,62 @@ file gives the exact position of every pin.
      - west
      - met3
      - 0.3 by 0.8
-     - y = 961.86 to 1,029.18, pitch 2.04
+     - y = 1,008.10 to 1,075.42, pitch 2.04
    * - output stream
      - ``out_valid``, ``out_data[31]`` to ``out_data[0]``, south to north
      - east
      - met3
      - 0.3 by 0.8
-     - y = 1,094.46 to 1,159.74, pitch 2.04
+     - y = 1,008.78 to 1,074.06, pitch 2.04
    * - ring clock
      - ``ring_clk``
      - north
      - met4
      - 0.3 by 1.6
-     - x = 199.18
+     - x = 79.58
    * - register ring
      - ``ring_rst_n``, ``ring_in``, ``ring_capture``, ``ring_shift``,
        ``ring_update``, ``ring_out``, west to east
      - north
      - met2
      - 0.14 by 0.485
-     - x = 204.01 to 215.51, pitch 2.3
+     - x = 84.41 to 95.91, pitch 2.3
    * - core clock
      - ``clk``
      - south
      - met4
      - 0.3 by 1.6
-     - x = 1,689.58
+     - x = 1,666.58
    * - reset and test
      - ``scan_in[8]`` to ``scan_in[0]``, ``scan_en``, ``test_mode``,
        ``rst_n``, ``scan_out[8]`` to ``scan_out[0]``, west to east
      - south
      - met2
      - 0.14 by 0.485
-     - x = 1,659.91 to 1,705.91, pitch 2.3
+     - x = 1,636.91 to 1,682.91, pitch 2.3
 
 The size is the width along the edge by the depth into the block. The signals
 themselves are specified in *Rebinner interface*, section Ports. The supply pins
 are the met5 straps described under Power.
 
-The two clock pins are the only signal pins on met4. Each lies on the met4
-track just east of a reserved track (x = 198.26 and 1,688.66), clear of it and
-of the block's met4 supply stripes, so that the clock trunk from the pin needs
-no wire below met3. ``clk`` enters the centre channel between banks 1 and 2 of
-the south macro row, with the other south pins around it.
+The west and east groups are centred on the middle of the spine
+(y = 1,041.43) within one met3 track. The north pins stand over the west
+end region, between the core's west edge and the halo of bank A0. The two
+clock pins are the only signal pins on met4. Each lies on the met4 track just
+east of a reserved track (x = 78.66 and 1,665.66), clear of it and of the
+block's met4 supply stripes, so that the clock trunk from the pin needs no wire
+below met3. ``clk`` enters the centre channel between banks 1 and 2 of the
+south macro row, with the other south pins around it.
 
 Clocks
 ======
 
 ``clk`` runs at 75 MHz and ``ring_clk`` at 10 MHz, asynchronous to each other.
-In scan shift both run at 25 MHz. Each clock pin drives one ``clkbuf_16`` in
-the row beside it, the first row for ``clk`` and the last row for ``ring_clk``,
-so each pin sees the input of a ``clkbuf_16``. From the ``clk`` buffer two
+In scan shift both run at 25 MHz. Each clock pin drives one ``clkbuf_16``
+beside it, so each pin sees the input of a ``clkbuf_16``. The ``ring_clk``
+buffer stands in the last row. The ``clk`` buffer stands in the second row,
+because the scan output buffers occupy the first row under the south pins.
+From the ``clk`` buffer two
 ``clkinv_16`` carry the clock to the hub of its tree. ``ring_clk`` passes two
 more ``clkbuf_16``, and the second of them is the root of its tree.
 
@@ -109,27 +115,27 @@ more ``clkbuf_16``, and the second of them is the root of its tree.
    * - ``clk``
      - ``clkbuf_16``
      - ``clk_port_buffer``
-     - (1,693.26, 10.88)
+     - (1,666.58, 13.60)
    * - ``clk``
      - ``clkinv_16``
      - ``clk_trunk_1``
-     - (1,736.96, 530.40)
+     - (1,706.60, 524.96)
    * - ``clk``
      - ``clkinv_16``, driving the hub
      - ``clk_trunk_2``
-     - (1,786.64, 1,058.08)
+     - (1,742.94, 1,041.76)
    * - ``ring_clk``
      - ``clkbuf_16``
      - ``ring_clk_port_buffer``
-     - (202.86, 2,110.72)
+     - (79.58, 2,067.20)
    * - ``ring_clk``
      - ``clkbuf_16``
      - ``ring_clk_trunk_1``
-     - (425.96, 1,629.28)
+     - (422.28, 1,588.48)
    * - ``ring_clk``
      - ``clkbuf_16``, root of the tree
      - ``ring_clk_trunk_2``
-     - (648.60, 1,398.08)
+     - (768.66, 1,419.84)
 
 The targets are an insertion delay of 3.5 ns and a skew of 0.6 ns at the slow
 corner over every ``clk`` sink, SRAM clock pins included, so that the block
@@ -144,18 +150,20 @@ balances with its neighbours. ``ring_clk`` has no insertion target.
      - latest
      - skew
      - insertion delay
-   * - 6,028 register and SRAM clock pins, 20 of them on SRAMs
-     - 2.788 ns
-     - 3.022 ns
-     - 3.358 ns
-     - 0.569 ns
-     - 3.358 ns
+   * - 4,716 register and SRAM clock pins,
+       20 of them on SRAMs
+     - 2.594 ns
+     - 2.856 ns
+     - 3.124 ns
+     - 0.530 ns
+     - 3.124 ns
 
 These figures come from the project's clock tree check on the flow's
-slow-corner extraction. The insertion delay is 0.142 ns and the skew 0.031 ns
-within its target. The sign-off's own extraction gives the mean arrivals
-below. The block's port registers lie within 0.194 ns of the mean on ``clk``
-(172 registers) and within 0.137 ns on ``ring_clk`` (106 registers) at ss.
+slow-corner extraction. The sign-off's own extraction gives the mean arrivals
+below. The block's port registers lie within 0.261 ns of
+the mean on ``clk`` (139 registers) and within
+0.117 ns on ``ring_clk``
+(105 registers) at ss.
 
 .. list-table:: Mean arrival after the pin, sign-off extraction
    :header-rows: 1
@@ -165,18 +173,29 @@ below. The block's port registers lie within 0.194 ns of the mean on ``clk``
      - tt, 1.80 V, 25 C
      - ff, 1.95 V, -40 C
    * - ``clk``
-     - 3.026 ns
-     - 1.721 ns
-     - 1.170 ns
+     - 2.859 ns
+     - 1.619 ns
+     - 1.099 ns
    * - ``ring_clk``
-     - 2.535 ns
-     - 1.478 ns
-     - 1.012 ns
+     - 2.237 ns
+     - 1.300 ns
+     - 0.898 ns
 
 The port budgets below count from the mean arrival at the block's registers.
 They hold only if the chip's tree brings a neighbour's registers their clock
 at the same time as the block's registers, so that the block's clock pin leads
 the neighbour's registers by the block's mean arrival.
+
+Latency
+========
+
+The first output beat of a tile follows the edge that accepts the tile's last
+input beat by ``L = 13 + TAPS`` cycles, which is 15 in this build. ``L`` is the
+same for every tile, whatever the tables, the geometry and the input stalls,
+and the back-projector must be scheduled on it. ``CONFIG`` (ring address
+0x208) reads ``0x0000_0F02``, which gives ``TAPS = 2`` in bits 3 to 0 and
+``L = 15`` in bits 12 to 8. *Rebinner interface*, section Latency, defines the
+edges exactly.
 
 Port budgets
 ============
@@ -260,13 +279,26 @@ Port timing of the Liberty views
 The two Liberty models give the port timing below, read from
 ``rebinner_ss.lib`` and ``rebinner_ff.lib``. Their arcs count from the block's
 clock pin, so they contain the block's own clock insertion, which the models
-also state as a clock tree path. Each cell gives the least and the most value
-over the group and over both edges. A clock-to-output value is read from the
-model's table at the load of ``func.sdc`` plus the pin's own capacitance.
-``scan_en`` and ``test_mode`` have no arcs, because ``func.sdc`` holds them by
-case analysis.
+also state as a clock tree path. The arcs carry the block's derates.
+``write_timing_model`` sets every derate aside, so the hand-off writes the
+block's delays to an SDF, scales each by the derates of ``func.sdc`` (the early
+factor on the minimum and the late factor on the maximum), annotates them back
+and writes the model from them. Setup and hold times of the cells are not
+scaled, as ``func.sdc`` derates no timing check. The models are written without
+the driving cells and output loads of ``func.sdc``, since the chip's own cells
+drive and load the pins.
 
-.. list-table:: Liberty arcs (ns), hand-off of the eighth whole sign-off run
+The chip must keep its own derates on these models, as on its other cells.
+Each clock-to-output arc has one table for both its minimum and its maximum,
+taken from the late paths, so an output hold check at the chip relies on the
+chip's early derate to bring that delay down.
+
+Each cell below gives the least and the most value over the group and over
+both edges. A clock-to-output value is read from the model's table at the load
+of ``func.sdc`` plus the pin's own capacitance. ``scan_en`` and ``test_mode``
+have no arcs, because ``func.sdc`` holds them by case analysis.
+
+.. list-table:: Liberty arcs (ns), hand-off of the tenth whole sign-off run
    :header-rows: 1
    :widths: 40 12 24 24
 
@@ -276,129 +308,135 @@ case analysis.
      - ff, 1.95 V, -40 C
    * - ``clk``
      - clock tree path
-     - 2.595 to 3.416
-     - 1.017 to 1.337
+     - 2.321 to 3.303
+     - 0.893 to 1.291
    * - ``ring_clk``
      - clock tree path
-     - 2.273 to 2.513
-     - 0.908 to 1.004
+     - 1.914 to 2.314
+     - 0.769 to 0.925
    * - ``in_valid``, ``in_data`` (33)
      - setup
-     - -1.594 to 0.556
-     - -0.680 to 0.085
+     - -1.323 to 1.928
+     - -0.580 to 0.498
    * - ``in_valid``, ``in_data`` (33)
      - hold
-     - 1.311 to 1.693
-     - 0.590 to 0.701
+     - 0.865 to 1.838
+     - 0.474 to 0.757
    * - ``in_ready``
      - clock-to-output
-     - 6.248 to 6.446
-     - 2.329 to 2.349
+     - 6.469 to 6.746
+     - 2.406 to 2.449
    * - ``out_valid``, ``out_data`` (33)
      - clock-to-output
-     - 3.810 to 4.801
-     - 1.440 to 1.728
+     - 3.550 to 4.577
+     - 1.357 to 1.661
    * - ``ring_in``, ``ring_capture``, ``ring_shift``, ``ring_update``
      - setup
-     - -0.912 to 3.573
-     - -0.453 to 1.080
+     - -0.574 to 3.091
+     - -0.317 to 0.994
    * - ``ring_in``, ``ring_capture``, ``ring_shift``, ``ring_update``
      - hold
-     - 0.513 to 1.055
-     - 0.278 to 0.493
+     - 0.387 to 1.869
+     - 0.219 to 0.769
    * - ``ring_out``
      - clock-to-output
-     - 3.651 to 3.675
-     - 1.343 to 1.370
+     - 3.818 to 3.907
+     - 1.399 to 1.444
    * - ``scan_in[7:0]``
      - setup
-     - -1.787 to -0.519
-     - -0.768 to -0.396
+     - -1.441 to -0.928
+     - -0.611 to -0.414
    * - ``scan_in[7:0]``
      - hold
-     - 0.694 to 1.816
-     - 0.432 to 0.776
+     - 1.525 to 1.883
+     - 0.578 to 0.772
    * - ``scan_out[7:0]``
      - clock-to-output
-     - 4.374 to 5.555
-     - 1.621 to 1.985
+     - 4.405 to 5.359
+     - 1.574 to 1.972
    * - ``scan_in[8]``
      - setup
-     - -0.760 to -0.622
-     - -0.434 to -0.362
+     - -0.797 to -0.489
+     - -0.391 to -0.281
    * - ``scan_in[8]``
      - hold
-     - 0.893 to 0.920
-     - 0.415 to 0.458
+     - 0.956 to 1.124
+     - 0.433 to 0.519
    * - ``scan_out[8]``
      - clock-to-output
-     - 5.707 to 5.769
-     - 2.115 to 2.133
+     - 5.990 to 6.040
+     - 2.212 to 2.218
    * - ``rst_n``
      - setup to ``clk``
-     - -2.944
-     - -1.123
+     - -2.692
+     - -1.016
    * - ``ring_rst_n``
      - setup to ``ring_clk``
-     - -2.544
-     - -0.968
+     - -2.316
+     - -0.874
 
 The read-back of the hand-off times every stream, ring and reset port through
-both models in a wrapper and compares its slack with the block's own timing of
-the same port, both counted from the mean clock arrival. The difference is the
-model's slack less the block's, so a positive figure means that the model shows
-more slack than the block has. No stream or ring port check differs by more
-than 0.25 ns without derates, which is the read-back's bound.
+both models in a wrapper, with the derates of ``func.sdc`` on the wrapper as
+the chip will have its own, and compares each slack with the block's own
+derated timing of the same port. Both count from the clock arrival at the
+register to which the budgets refer. The difference is the model's slack less
+the block's, so a positive figure means that the model shows more slack than
+the block has. The read-back fails if any port check differs by more than
+0.25 ns in that direction. Without derates on the wrapper the differences are
+given in ``read_back.rpt`` only, because a model that carries the block's
+derates is pessimistic against them by design.
 
-.. list-table:: Read-back differences (ns), hand-off of the eighth whole sign-off run
+.. list-table:: Read-back differences with derates (ns), hand-off of the tenth whole sign-off run
    :header-rows: 1
 
    * - ports and check
-     - ss, nominal
-     - ss, derated
-     - ff, nominal
-     - ff, derated
+     - ss
+     - ff
    * - ``in_*`` (34), setup
-     - -0.062 to 0.088
-     - -0.210 to 0.511
-     - -0.027 to 0.018
-     - -0.086 to 0.148
+     - -0.609 to 0.161
+     - -0.226 to 0.032
    * - ``in_*`` (34), hold
-     - -0.053 to 0.055
-     - -0.093 to 0.350
-     - -0.017 to 0.022
-     - -0.036 to 0.135
+     - -0.082 to 0.020
+     - -0.021 to 0.004
    * - ``out_*`` (33), setup
-     - -0.081 to -0.056
-     - -0.231 to -0.204
-     - -0.035 to -0.023
-     - -0.094 to -0.081
+     - -0.499 to -0.451
+     - -0.186 to -0.171
    * - ``out_*`` (33), hold
-     - 0.055 to 0.072
-     - -0.094 to -0.077
-     - 0.023 to 0.031
-     - -0.035 to -0.027
+     - -0.117 to -0.087
+     - -0.045 to -0.036
    * - ring ports (5), setup
-     - -0.055 to 0.174
-     - -0.179 to 0.652
-     - -0.031 to 0.029
-     - -0.081 to 0.199
+     - -0.405 to 0.120
+     - -0.156 to 0.033
    * - ring ports (5), hold
-     - -0.184 to 0.042
-     - -0.082 to 0.300
-     - -0.028 to 0.022
-     - -0.027 to 0.118
+     - -0.145 to -0.029
+     - -0.024 to -0.008
    * - ``rst_n``, ``ring_rst_n``, setup
-     - 0.330 to 0.350
-     - 0.341 to 0.366
-     - 0.070 to 0.122
-     - 0.073 to 0.128
+     - 0.123 to 0.382
+     - 0.031 to 0.070
+
+The largest optimism is 0.382 ns (``ring_rst_n`` setup at ss). Port checks over
+the bound: 1. The one check over it is the
+setup arc of ``ring_rst_n`` at ss, and every stream and ring port is within the
+bound. ``make handoff`` therefore stopped at the read-back with that miss
+listed, after every view had been written. ``fault-liberty-derates`` did not
+run within it and was run on its own afterwards on the same views, where it
+passed. Models written by the same method from the final database of the
+eighth whole sign-off run read 0.109 ns on that check.
+
+The difference lies in the flat side of the read-back and not in the model.
+Under the reset bound the flat timing takes the worst path to any pin, and for
+``ring_rst_n`` that path ends at the data input of the test-mode gate of the
+ring reset synchronizer (``u_ring_reset/_6_/A``, slack 9.484 ns at ss). That
+pin has no timing check, and ``func`` holds the gate's output constant by case
+analysis, so no path continues through it. The model carries only the checks
+of the synchronizer's flops, which have about 9.9 ns at ss, and against them it
+is slightly pessimistic.
 
 ``func.sdc`` bounds the reset pins by ``set_max_delay -ignore_clock_latency``
 to their synchronizers, while the models give them a setup arc at the clock
 pin, so the chip must take that bound from the block's own timing and not from
-the models. The derated columns differ more because the models carry no
-on-chip variation (see Not checked at block level).
+the models. The ``ring_rst_n`` arc above is therefore not one that the chip
+should time against.
 
 Resets
 ======
@@ -476,6 +514,23 @@ operations, the status codes, the register map and the timing of table and
 geometry writes against the stream are specified in *Rebinner interface*,
 sections Ring segment, Register map, Geometry and Table loads during traffic.
 
+Tap table
+---------
+
+The tap table holds four words for each ray. At two taps the radial step is a
+two-point interpolation between channels ``c0`` and ``c0 + 1`` with the
+table's weights ``w0`` and ``w1``, and the fields of ``w2`` to ``w5`` are
+stored but have no effect (*Rebinner interface*, section Table words). For a
+linear kernel, with a ray at fraction ``t`` between channels ``n`` and
+``n + 1``, ``c0`` is ``n``, ``w0`` is ``1 - t`` and ``w1`` is ``t``. A cubic
+kernel needs the four-tap build of release 2.0.
+
+The block checks neither the weights nor the tap count for which a table was
+written. A table written for four taps loads without an error and gives wrong
+output, about one channel off and wrongly scaled. The chip's software must
+therefore read ``CONFIG`` before it loads the tap table and write the table for
+the ``TAPS`` that it reports. The row table is the same at every tap count.
+
 Power
 =====
 
@@ -483,7 +538,7 @@ The block has one supply, ``VDD`` and ``VSS`` at 1.8 V nominal, and its supply
 pins are the chip's met5 straps, which run west to east across it. The block
 draws no other met5 shapes.
 
-.. list-table:: Met5 straps in the final database
+.. list-table:: Met5 straps, power-grid stage of the tenth whole sign-off run
    :header-rows: 1
 
    * - net
@@ -492,15 +547,15 @@ draws no other met5 shapes.
      - centres
      - extent
    * - ``VDD``
-     - 77
+     - 75
      - 1.6 um
-     - y = 38.08 + 27.2 k, k = 0 to 76
-     - x = 9.20 to 3,372.72
+     - y = 38.08 + 27.2 k, k = 0 to 74
+     - x = 9.20 to 3,320.28
    * - ``VSS``
-     - 77
+     - 76
      - 1.6 um
-     - y = 24.48 + 27.2 k, k = 0 to 76
-     - x = 9.20 to 3,372.72
+     - y = 24.48 + 27.2 k, k = 0 to 75
+     - x = 9.20 to 3,320.28
 
 The width and pitch are the platform's values, taken until the processor fixes
 its own, and the block's straps must then be moved to match. Below met5 the
@@ -511,11 +566,11 @@ margins to meet them. Met5 is the kit's top layer and the block's met4 is not
 open to the chip, so the chip can feed each strap only at the west and east
 ends of the block.
 
-The layout holds 280,232 decap cells (``decap_3`` to ``decap_12``) with about
-11.8 nF of gate capacitance between ``VDD`` and ``VSS``, in every gap of three
-sites or more that diodes and repair cells did not need. The capacitance is
-the final stage's figure from the kit's SPICE netlist (*Rebinner
-specification*, section Power).
+The layout holds 269,167 decap cells (``decap_3`` to
+``decap_12``) with about 11.4 nF of gate capacitance between
+``VDD`` and ``VSS``, in every gap of three sites or more that diodes and repair
+cells did not need. The capacitance is the final stage's figure from the kit's
+SPICE netlist (*Rebinner specification*, section Power).
 
 The specification allows a static IR drop of 3% on each rail (54 mV at
 1.80 V). The drops of the chip's grid and of the block add, so the limit is
@@ -529,54 +584,59 @@ shared between them.
      - measured
    * - block, from its met5 straps down to the cells and SRAMs
      - 0.5% (9 mV)
-     - 1.08 mV on ``VDD`` (0.060%), 1.18 mV on ``VSS`` (0.066%)
+     - 1.19 mV on ``VDD``, 1.12 mV on ``VSS``
    * - chip, from its supply down to the block's straps and along them
      - 2.5% (45 mV)
      - not measured at block level
 
-The block's figure is the sign-off's static analysis with every met5 strap
-held at the supply along its whole length, on 160.2 mW from the workload's
-activity at tt, of which 12.9 to 14.2 mW fall on each SRAM. The share leaves
-about seven times the measured drop, because the SRAM power is an estimate.
-The drop along a strap fed only at its ends is estimated at about 15 mV at its
-middle in *Rebinner specification*, section Power, and it falls in the chip's
-share. Sign-off holds the block to the whole 3%, and the project's targets
-check holds its figure to the share.
+The block's figure is the sign-off's static analysis with every met5 strap held
+at the supply along its whole length, on 159.0 mW from the workload's
+activity at tt, of which 12.9 to 14.2 mW fall on each SRAM. The share
+leaves 7.6 times the measured drop, because the SRAM power
+is an estimate. The drop along a strap fed only at its ends is estimated at
+about 15 mV at its middle in *Rebinner specification*, section Power, and it
+falls in the chip's share. Sign-off holds the block to the whole 3%, and the
+project's targets check holds its figure to the share.
 
 Reserved met4 tracks
 ====================
 
 Every fifth met4 track of the kit's grid (pitch 0.92 um, offset 0.46 um), at
-x = 0.46 + 4.6 j for j = 0 to 735, is reserved for the chip's north-south
+x = 0.46 + 4.6 j for j = 0 to 723, is reserved for the chip's north-south
 routes. The block keeps a 0.3 um met4 obstruction on each of them, written from
-the kit's track definition (2,136 obstructions in the final database). The
-manufacturability rule check of the run named above found no block met4 shape
-on a reserved track.
+the kit's track definition (2,124 obstructions in the reserved-track stage of
+the tenth whole sign-off run). The manufacturability rule check on the final
+database of that run reported PASS, with no offender on the reserved tracks, the clock trunks or the padding.
 
 The obstruction stops over each macro and 1.5 um north and south of it. The
 macro's own met4 covers its whole width, so no chip route can pass there in any
 case, and the block reaches SRAM met4 pins that lie on reserved tracks by vias
 from met3 in that zone. A chip route can therefore cross the block only where a
-reserved track is free over the whole height of the die.
+reserved track is free over the whole height of the die. Of the 724 tracks, 94
+are.
 
-.. list-table:: Reserved tracks free over the whole height, final database
+.. list-table:: Reserved tracks free over the whole height
    :header-rows: 1
 
    * - region
      - x of the reserved tracks
+     - j
      - tracks
-   * - west end, west of bank 0
-     - 0.46 to 202.86
-     - 45
+   * - west margin and west end region, west of bank 0
+     - 0.46 to 175.26
+     - 0 to 38
+     - 39
    * - centre channel, between banks 1 and 2
-     - 1,656.46 to 1,730.06
+     - 1,628.86 to 1,702.46
+     - 354 to 370
      - 17
-   * - east end, east of bank 3
-     - 3,183.66 to 3,381.46
-     - 44
+   * - east end region and east margin, east of bank 3
+     - 3,156.06 to 3,326.26
+     - 686 to 723
+     - 38
 
-The channels between banks 0 and 1 (x = 892.86 to 966.46) and between banks 2
-and 3 (x = 2,420.06 to 2,493.66) hold 17 reserved tracks each, free of block
+The channels between banks 0 and 1 (x = 865.26 to 938.86) and between banks 2
+and 3 (x = 2,392.46 to 2,466.06) hold 17 reserved tracks each, free of block
 wiring except across the tap table and the row table in the spine
 (y = 866.00 to 1,263.50), whose own met4 blocks them. They carry no route
 across the block. Every other met4 track and the layers met1 to met3 belong
@@ -584,8 +644,8 @@ to the block over its whole area.
 
 The LEF abstract obstructs li1 to met3 over the whole block except one minimum
 spacing around each pin. On met4 it leaves every reserved track open 0.9 um
-wide wherever the block keeps the track free, and the 106 tracks of the table
-above are open over the whole height. Over each macro, to 1.5 um beyond its
+wide wherever the block keeps the track free, and 94
+tracks are open over the whole height. Over each macro, to 1.5 um beyond its
 north and south edges, and wherever a reserved wire would come within 0.45 um
 of a macro's side, the track holds the macro's own met4 and the vias to its
 pins, so it is obstructed there. The obstructions carry the design rule width
@@ -597,10 +657,11 @@ Scan
 
 The block has full scan in nine chains, stitched by location after placement.
 No chain mixes clocks, so none needs a lockup latch. Each chain runs from its
-``scan_in`` pin to its ``scan_out`` pin through a buffer at each end. The
-lengths below were traced from pin to pin on the final database, and the
-project's scan shift simulation shifted every chain exactly on the final
-netlist of the same run.
+``scan_in`` pin to its ``scan_out`` pin through a buffer at each end. The scan
+stage of the tenth whole sign-off run stitched the lengths below. Traced from
+pin to pin on the final database of that run, the chains hold
+587 flops on each ``clk`` chain and 143 on the ``ring_clk`` chain, and the project's scan shift simulation on
+its final netlist gave PASS, with a 96-bit pattern through every chain after exactly its length in shifts.
 
 .. list-table::
    :header-rows: 1
@@ -614,7 +675,7 @@ netlist of the same run.
      - ``scan_in[0]`` to ``scan_in[7]``
      - ``scan_out[0]`` to ``scan_out[7]``
      - ``clk``
-     - 751 each, 6,008 in all
+     - 587 each, 4,696 in all
    * - 8
      - ``scan_in[8]``
      - ``scan_out[8]``
@@ -674,17 +735,17 @@ has a target of its own. None of them is committed.
      - ``handoff-liberty-ss``
      - ``rebinner_ss.lib``
      - timing model at ss, 1.60 V, 100 C, from the slow extraction and the
-       ``func`` constraints
+       ``func`` constraints, with the block's derates in its arcs
    * - Liberty, fast
      - ``handoff-liberty-ff``
      - ``rebinner_ff.lib``
      - timing model at ff, 1.95 V, -40 C, from the fast extraction and the
-       ``func`` constraints
+       ``func`` constraints, with the block's derates in its arcs
    * - Liberty read-back
      - ``handoff-read-back``
      - ``read_back.rpt``
      - the port timing of the LEF and both models against the block's own
-       timing of the same ports
+       timing of the same ports, with and without derates
    * - SPEF
      - ``handoff-spef``
      - ``rebinner_ss.spef``, ``rebinner_ff.spef``
@@ -706,12 +767,14 @@ has a target of its own. None of them is committed.
        ``reserved_tracks.tcl``) and its report on the final database
        (``manufacturability.rpt``), which carries its verdict
 
-The rule check of the run named above passes: no clock trunk shape lies below
-met3 away from a pin, and the reserved tracks and the padding are clean.
+After the read-back, ``make handoff`` runs ``fault-liberty-derates``, which
+writes a slow-corner model without the derates and passes only if the
+read-back then puts a stream or ring port over the bound that the block's own
+views keep within it.
 
 The resolved SDCs refer each budget to the clock pin of the register that the
-sign-off's mean-arrival procedure chose, ``u_sequencer/staged_weights[44]$_DFFE_PP_``
-for ``clk`` and ``u_ring/data_register[38]$_DFFE_PN0P_`` for ``ring_clk``.
+sign-off's mean-arrival procedure chose, ``u_lane0/input_upper[27]$_DFF_P_`` for
+``clk`` and ``u_ring/core_ready$_DFF_PN0_`` for ``ring_clk``.
 
 Not checked at block level
 ==========================
@@ -731,29 +794,42 @@ Not checked at block level
   pin. Nets into the SRAMs are checked against that assumption only.
 * SRAM layouts. DRC and LVS take the SRAMs as the kit's black boxes.
 * IR drop. Only static drop was analysed, on estimated SRAM power.
-* Liberty models. ``write_timing_model`` leaves the on-chip variation out,
-  so with the block's own derates the input setup checks read up to
-  0.65 ns more slack through the ss model than on the flat block, and the
-  input hold checks up to 0.14 ns more at ff (record *Liberty views and their
-  read-back* gives the cause). The chip must meet the port budgets at the pins
-  and not count that difference. Without derates the models lie within
-  0.19 ns of the flat timing at every stream and ring port.
+* Liberty models. A scalar model sees no input slew, and the read-back allows
+  a model up to 0.25 ns more slack than the block's derated timing on any port
+  check. The setup arc of ``ring_rst_n`` at ss exceeds that bound in this
+  release (see Port timing of the Liberty views). The chip must meet the port
+  budgets at the pins and not count that difference.
 * Scan capture. Only the shift and functional modes are constrained, so a
   capture cycle with ``test_mode`` high and ``scan_en`` low is not timed as a
   mode of its own.
 
-Changes since release 1.1
+Changes since release 2.0
 =========================
 
-Release 2.0 is a derivative of release 1.1 (record *Area recovery of the lane
-arithmetic*). The lanes leave each product in carry-save form and resolve it in
-the next step's adder, at the same function and latency, which halves the cell
-count, and the outline was sized again from that netlist at 44%. The function,
-the ports, their order along each edge, the clocks and the port budgets are
-those of release 1.1. The chip must place the block again on its new outline,
-connect its pins at their new positions, balance its clocks against the new
-arrivals and redo its timing, power and IR-drop analysis with the new views.
-Every hand-off view changes, so none of release 1.1 may be kept.
+Release 3.0 is the RTL of release 2.0 built with two radial taps in place of
+four, because two taps come nearest the specification's estimate of about
+38,000 cells (*Rebinner specification*, section Tap count). The outline was
+derived again from the two-tap netlist. The ports, their order along each edge,
+the clocks and the port budgets are those of release 2.0. The chip must
+schedule the back-projector on the new latency, load tap tables written for two
+taps, place the block on its new outline, connect its pins at their new
+positions, balance its clocks against the new arrivals and redo its timing,
+power and IR-drop analysis with the new views. The changes of release 2.0
+against release 1.1 are listed in the integration notes at the tag
+``release-2.0``.
+
+Function
+--------
+
+``L`` falls from 17 to 15 cycles, and ``CONFIG`` reads ``0x0000_0F02`` in
+place of ``0x0000_1104``. A back-projector still scheduled on 17 cycles takes
+every sample two cycles late, so each lands on the wrong virtual row, and
+nothing at the ports shows the error.
+
+The radial step is a two-point interpolation in place of a four-point one, and
+a tap table now means two weights per ray from its first channel (see Tap
+table). Tables written for release 2.0 load without an error and give wrong
+output.
 
 Outline
 -------
@@ -762,38 +838,39 @@ Outline
    :header-rows: 1
 
    * - item
-     - release 1.1, fifth whole sign-off run
      - release 2.0, eighth whole sign-off run
+     - release 3.0, tenth whole sign-off run
    * - die, width by height
-     - 3,443.56 by 2,162.40 um (7,446,354 um2)
      - 3,381.92 by 2,124.32 um (7,184,280 um2)
+     - 3,329.48 by 2,080.80 um (6,927,982 um2)
    * - core, width by height
-     - 3,425.16 by 2,140.64 um (7,332,035 um2)
      - 3,363.52 by 2,102.56 um (7,072,003 um2)
+     - 3,311.08 by 2,059.04 um (6,817,646 um2)
    * - side ratio, die and core
      - 1.592:1 and 1.600:1
-     - 1.592:1 and 1.600:1
+     - 1.6001:1 and 1.6081:1
    * - core inset, west and east, north and south
      - 9.2 um, 10.88 um
      - 9.2 um, 10.88 um
    * - rows
-     - 787
      - 773
+     - 757
 
-The placement rules are unchanged: R0, the origin on the reserved-track period
-of 4.6 um in x and on the strap grid in y.
+The outline is now derived from the synthesized netlist by
+``flow/outline.tcl``, with the cells and macros at 44% utilization and the die,
+not the core, at 1.6:1. The placement rules are unchanged: R0, the origin on
+the reserved-track period of 4.6 um in x and on the strap grid in y.
 
 Pins
 ----
 
 Every pin kept its edge, its order, its layer and its size, and every pin of a
 group moved by the same offset. Both facts were checked pin by pin between the
-pin order file of release 1.1 and that of release 2.0. The final database of
-the eighth whole sign-off run matches its pin order file at every pin, and so
-does the floorplan of the rebuild of release 1.1 from its tag. Track numbers in
-the pin order file change with the positions.
+pin order file of release 2.0 and that of release 3.0, which
+``scripts/write_pin_order.tcl`` now computes from the derived outline. Track
+numbers in the pin order file change with the positions.
 
-.. list-table:: Offset of every pin of a group, release 2.0 less release 1.1
+.. list-table:: Offset of every pin of a group, release 3.0 less release 2.0
    :header-rows: 1
 
    * - group
@@ -803,272 +880,118 @@ the pin order file change with the positions.
    * - input stream, west
      - 34
      - 0
-     - -19.04
+     - +46.24
    * - output stream, east
      - 33
-     - -61.64
-     - -19.04
+     - -52.44
+     - -85.68
    * - ring clock and register ring, north
      - 7
-     - 0
-     - -38.08
+     - -119.60
+     - -43.52
    * - core clock, reset and test, south
      - 22
-     - -32.20
+     - -23.00
      - 0
 
-The west and east pins keep their place against the middle of the spine, which
-moved south by half the change of height, which is 28 met3 pitches. The east
-pins follow the east edge, which moved 61.64 um west. The north pins keep their
-distance from the west edge and follow the north edge 38.08 um south. The
-south pins moved west by seven reserved-track periods, about half the change of
-width, and stay within the centre channel, so ``clk`` still lies just east of a
-reserved track.
+The west and east groups are now both centred on the middle of the spine,
+while in release 2.0 the east group stood 132.6 um north of the west group.
+The east pins also follow the east edge, which moved 52.44 um west. The north
+pins follow the north edge 43.52 um south and moved 26 reserved-track periods
+west, from over the halo and the edge of bank A0 to the middle of the west end
+region. The south pins moved five reserved-track periods west, so that ``clk``
+again stands on the track just east of the reserved track nearest the middle of
+the centre channel.
 
-Port timing
------------
-
-The port budgets are unchanged, and so is their reference, the mean clock
-arrival at the block's registers. The mean arrivals themselves moved, so the
-chip must balance its tree to the new figures. ``ring_clk`` arrives later
-because the ring segment and its registers now sit in the spine, away from
-the north-west corner.
+Reserved tracks and straps
+--------------------------
 
 .. list-table::
    :header-rows: 1
 
-   * - figure
-     - release 1.1, fifth whole sign-off run
+   * - item
      - release 2.0, eighth whole sign-off run
-   * - ``clk`` mean arrival at ss, tt, ff
-     - 3.291, 1.878, 1.279 ns
-     - 3.026, 1.721, 1.170 ns
-   * - ``ring_clk`` mean arrival at ss, tt, ff
-     - 2.011, 1.165, 0.788 ns
-     - 2.535, 1.478, 1.012 ns
-   * - ``clk`` port registers from the mean at ss
-     - within 0.226 ns, 171 registers
-     - within 0.194 ns, 172 registers
-   * - ``ring_clk`` port registers from the mean at ss
-     - within 0.033 ns, 104 registers
-     - within 0.137 ns, 106 registers
-   * - ``clk`` insertion delay and skew at ss, clock tree check
-     - 3.451 ns and 0.483 ns
-     - 3.358 ns and 0.569 ns
-   * - read-back, ``in_*``, model less flat, nominal and derated
-     - -0.147 to 0.223 ns, -0.225 to 0.592 ns
-     - -0.062 to 0.088 ns, -0.210 to 0.511 ns
-   * - read-back, ``out_*``, nominal and derated
-     - -0.092 to 0.063 ns, -0.256 to -0.031 ns
-     - -0.081 to 0.072 ns, -0.231 to -0.027 ns
-   * - read-back, ring ports, nominal and derated
-     - -0.132 to 0.132 ns, -0.154 to 0.614 ns
-     - -0.184 to 0.174 ns, -0.179 to 0.652 ns
-   * - read-back, resets, nominal and derated
-     - 0.127 to 0.448 ns, 0.142 to 0.531 ns
-     - 0.070 to 0.350 ns, 0.073 to 0.366 ns
+     - release 3.0, tenth whole sign-off run
+   * - reserved tracks, obstructions
+     - 736 tracks, 2,136 obstructions
+     - 724 tracks, 2,124 obstructions
+   * - reserved tracks free over the whole height, west, centre and east
+     - 45, 17 and 44 (106)
+     - 39, 17 and 38 (94)
+   * - ``clk`` pin and its reserved track
+     - x = 1,689.58, track at 1,688.66
+     - x = 1,666.58, track at 1,665.66
+   * - ``ring_clk`` pin and its reserved track
+     - x = 199.18, track at 198.26
+     - x = 79.58, track at 78.66
+   * - met5 straps, ``VDD`` and ``VSS``
+     - 77 and 77, to x = 3,372.72
+     - 75 and 76, to x = 3,320.28
 
-The read-back figures are the least and the most over both corners and both
-checks (record *Liberty views and their read-back*, section Release build, for
-release 1.1). The Liberty arcs of release 2.0 are given under Port budgets.
-Input arcs change with the port buffers, which now stand beside their pins,
-and with the input registers, which are fixed beside those buffers at the west
-edge. Output arcs change with the output registers, which are fixed beside the
-output buffers at the east edge.
+The straps keep their width, pitch and phase from the die origin, so the chip's
+strap grid needs no change beyond the smaller block.
 
-The Liberty arcs of the two releases are compared below, each cell giving the
-least and the most value over the group and both edges. Release 1.1's views
-were written again from the rebuild of release 1.1 from its tag, whose final
-stage gave the fifth run's design area and slack (record *Eighth whole sign-off
-run*, section Release 1.1 from its tag). Both sets count from the clock pin.
-The input arcs of the west stream spread much less, because every input
-register now sits beside its port buffer (setup at ss from -2.736 to 2.143 ns
-in release 1.1, -1.594 to 0.556 ns now), and the latest clock-to-output of the
-east stream at ss fell from 6.282 to 4.801 ns. The tree path of ``ring_clk`` is longer
-(2.273 to 2.513 ns at ss against 1.799 to 1.937 ns), since the ring segment
-now sits in the spine. The chip's timing of every port
-must be done again with the new views.
+Liberty views
+-------------
 
-.. list-table:: Liberty arcs (ns), release 1.1 against release 2.0
-   :header-rows: 1
+The models now carry the block's derates (see Port timing of the Liberty
+views). The release 2.0 models were written without them, because
+``write_timing_model`` sets every derate aside, and they counted each output's
+load of ``func.sdc`` twice, about 0.06 ns at ss. The read-back now bounds every
+port check, the resets included, at 0.25 ns of optimism against the block's
+derated timing, where it bounded the stream and ring ports at 0.25 ns either
+way without derates. Release 3.0 misses that bound on the setup arc of
+``ring_rst_n`` at ss.
 
-   * - ports
-     - arc
-     - ss, release 1.1
-     - ss, release 2.0
-     - ff, release 1.1
-     - ff, release 2.0
-   * - ``clk``
-     - clock tree path
-     - 2.866 to 3.652
-     - 2.595 to 3.416
-     - 1.111 to 1.408
-     - 1.017 to 1.337
-   * - ``ring_clk``
-     - clock tree path
-     - 1.799 to 1.937
-     - 2.273 to 2.513
-     - 0.712 to 0.763
-     - 0.908 to 1.004
-   * - ``in_valid``, ``in_data``
-     - setup
-     - -2.736 to 2.143
-     - -1.594 to 0.556
-     - -1.082 to 0.405
-     - -0.680 to 0.085
-   * - ``in_valid``, ``in_data``
-     - hold
-     - 0.742 to 2.834
-     - 1.311 to 1.693
-     - 0.484 to 1.103
-     - 0.590 to 0.701
-   * - ``in_ready``
-     - clock-to-output
-     - 6.089 to 6.121
-     - 6.248 to 6.446
-     - 2.218 to 2.255
-     - 2.329 to 2.349
-   * - ``out_valid``, ``out_data``
-     - clock-to-output
-     - 4.244 to 6.282
-     - 3.810 to 4.801
-     - 1.587 to 2.293
-     - 1.440 to 1.728
-   * - ``ring_in``, ``ring_capture``, ``ring_shift``, ``ring_update``
-     - setup
-     - -0.024 to 5.044
-     - -0.912 to 3.573
-     - -0.148 to 1.588
-     - -0.453 to 1.080
-   * - ``ring_in``, ``ring_capture``, ``ring_shift``, ``ring_update``
-     - hold
-     - -1.085 to 0.160
-     - 0.513 to 1.055
-     - -0.266 to 0.181
-     - 0.278 to 0.493
-   * - ``ring_out``
-     - clock-to-output
-     - 5.003 to 5.076
-     - 3.651 to 3.675
-     - 1.831 to 1.841
-     - 1.343 to 1.370
-   * - ``scan_in[7:0]``
-     - setup
-     - -2.106 to -1.404
-     - -1.787 to -0.519
-     - -0.882 to -0.612
-     - -0.768 to -0.396
-   * - ``scan_in[7:0]``
-     - hold
-     - 1.502 to 2.134
-     - 0.694 to 1.816
-     - 0.640 to 0.891
-     - 0.432 to 0.776
-   * - ``scan_out[7:0]``
-     - clock-to-output
-     - 4.872 to 5.874
-     - 4.374 to 5.555
-     - 1.795 to 2.097
-     - 1.621 to 1.985
-   * - ``scan_in[8]``
-     - setup
-     - -0.309 to -0.074
-     - -0.760 to -0.622
-     - -0.209 to -0.112
-     - -0.434 to -0.362
-   * - ``scan_in[8]``
-     - hold
-     - 0.378 to 0.447
-     - 0.893 to 0.920
-     - 0.166 to 0.234
-     - 0.415 to 0.458
-   * - ``scan_out[8]``
-     - clock-to-output
-     - 4.839 to 4.940
-     - 5.707 to 5.769
-     - 1.705 to 1.719
-     - 2.115 to 2.133
-   * - ``rst_n``
-     - setup
-     - -2.713
-     - -2.944
-     - -1.050
-     - -1.123
-   * - ``ring_rst_n``
-     - setup
-     - -0.692
-     - -2.544
-     - -0.278
-     - -0.968
+Models written by the release 3.0 method from the final database of the eighth
+whole sign-off run show the change on one layout. Their worst optimism is 0.204
+ns (``ring_capture`` setup at ss), where the release 2.0 models showed up to
+0.652 ns of optimism on the ring ports and 0.511 ns on the input stream. Output
+setup at ss reads 0.49 to 0.53 ns less slack through them than on the block,
+against 0.20 to 0.23 ns through the release 2.0 models, because the chip's late
+derate now applies to arcs that already carry the block's. Every clock tree
+path widens by about 5%, the earliest arrival by the early factor and the
+latest by the late one (at ss ``clk`` 2.465 to 3.587 ns in place of 2.595 to
+3.416 ns). The reset bound still cannot be taken from the models.
 
-SRAM timing
------------
-
-Release 1.1 derated the SRAM delays by 10% either way. Release 2.0 derates
-them by 35% late and 18% early, from the kit's corner views of its other SRAM
-macro, in the constraints of both modes and in the delivered SDCs. The SRAM
-paths remain estimates.
-
-Power and supply
+Measured figures
 ----------------
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - release 1.1, fifth whole sign-off run
      - release 2.0, eighth whole sign-off run
+     - release 3.0, tenth whole sign-off run
+   * - ``clk`` mean arrival at ss, tt, ff
+     - 3.026, 1.721, 1.170 ns
+     - 2.859 ns, 1.619 ns,
+       1.099 ns
+   * - ``ring_clk`` mean arrival at ss, tt, ff
+     - 2.535, 1.478, 1.012 ns
+     - 2.237 ns, 1.300 ns,
+       0.898 ns
+   * - ``clk`` insertion delay and skew at ss, clock tree check
+     - 3.358 ns and 0.569 ns
+     - 3.124 ns and 0.530 ns
+   * - synthesized cells, sign-off's size check
+     - 51,017
+     - 38,556
+   * - scan flops on ``clk`` and ``ring_clk``
+     - 6,008 and 143
+     - 4,696 and 143
    * - power at tt on the workload
-     - 161.5 mW
      - 160.2 mW
+     - 159.0 mW
    * - SRAM share of the power
      - 139.1 mW
      - 139.1 mW
-   * - ``VDD`` straps
-     - 78, y = 38.08 + 27.2 k, x = 9.20 to 3,434.36
-     - 77, y = 38.08 + 27.2 k, x = 9.20 to 3,372.72
-   * - ``VSS`` straps
-     - 79, y = 24.48 + 27.2 k, x = 9.20 to 3,435.16
-     - 77, y = 24.48 + 27.2 k, x = 9.20 to 3,372.72
    * - static IR drop, ``VDD`` and ``VSS``
-     - 1.18 mV and 1.12 mV
      - 1.08 mV and 1.18 mV
+     - 1.19 mV and 1.12 mV
    * - decap cells in the layout
-     - none
      - 280,232, about 11.8 nF
-
-The straps keep their width, pitch and phase from the die origin, so the chip's
-strap grid needs no change beyond the shorter block. Decap now stays in the
-GDS and in the netlist with supplies, which adds its leakage to the block's
-power and its capacitance to the chip's supply.
-
-Cells and scan
---------------
-
-.. list-table::
-   :header-rows: 1
-
-   * - figure
-     - release 1.1, fifth whole sign-off run
-     - release 2.0, eighth whole sign-off run
-   * - synthesized cells, sign-off's size check
-     - 101,567
-     - 51,017
-   * - scan flops on ``clk``
-     - eight chains of 683, 5,464 in all
-     - eight chains of 751, 6,008 in all
-   * - scan flops on ``ring_clk``
-     - 143
-     - 143
-   * - reserved tracks, obstructions
-     - 749 tracks, 2,147 obstructions
-     - 736 tracks, 2,136 obstructions
-   * - reserved tracks free over the whole height
-     - 52, 17 and 51 (120)
-     - 45, 17 and 44 (106)
-   * - ``clk`` pin and its reserved track
-     - x = 1,721.78, track at 1,720.86
-     - x = 1,689.58, track at 1,688.66
+     - 269,167, about 11.4 nF
 
 The cell count is that of the synthesized netlist without the ten macros.
 
@@ -1077,10 +1000,10 @@ Views to take again
 
 The chip must replace every view of the block:
 
-* the GDS, which now holds the decap cells,
+* the GDS, for the new outline, placement and routing,
 * the LEF abstract, for the outline, the pins, the straps and the open
   reserved tracks,
-* both Liberty models, for the arcs and the clock tree paths,
+* both Liberty models, which now carry the block's derates,
 * both scan netlists and the scan chain description, for the new netlist and
   chain lengths,
 * both SPEF files,

@@ -9,7 +9,7 @@ FINAL_FILES := 6_final.odb 6_final.gds 6_final_slow.spef 6_final_fast.spef
 
 .PHONY: handoff handoff-inputs handoff-gds handoff-netlist handoff-lef handoff-liberty handoff-read-back
 .PHONY: handoff-spef handoff-sdc handoff-pin-order handoff-rules fault-liberty-derates
-.PHONY: handoff-liberty-ss handoff-liberty-ff handoff-sdc-func handoff-sdc-shift
+.PHONY: handoff-liberty-ss handoff-liberty-ff handoff-sdc-func handoff-sdc-shift integration-notes
 
 handoff: handoff-gds handoff-netlist handoff-lef handoff-liberty handoff-spef handoff-sdc \
   handoff-pin-order handoff-rules handoff-read-back fault-liberty-derates
@@ -82,3 +82,17 @@ handoff-rules: handoff-inputs
 	  > $(HANDOFF)/rule_check/manufacturability.rpt 2>&1 || true
 	grep '^offenders:' $(HANDOFF)/rule_check/manufacturability.rpt
 	grep -E '^(PASS|FAIL) manufacturability$$' $(HANDOFF)/rule_check/manufacturability.rpt
+
+# integration notes
+# the scan shift figures exist only in the log of make signoff, so RUN_LOG must name it. The pin
+# moves are read against the pin order of PREVIOUS_RELEASE.
+PREVIOUS_RELEASE ?= release-2.0
+RELEASE_COMMIT ?= $(shell git rev-parse --short=7 HEAD)
+integration-notes:
+	test -s "$(RUN_LOG)" || { echo "RUN_LOG must name the log of make signoff"; exit 1; }
+	git show $(PREVIOUS_RELEASE):constraints/pin_order.csv > $(HANDOFF)/previous_pin_order.csv
+	sh scripts/integration/figures.sh $(abspath $(FLOW_DIR)) $(HANDOFF) $(CURDIR) \
+	  $(HANDOFF)/previous_pin_order.csv $(HANDOFF)/integration_figures $(abspath $(RUN_LOG))
+	python3 scripts/integration/fill_figures.py $(HANDOFF)/integration_figures.json doc/integration.rst.in \
+	  doc/integration.rst release_commit=$(RELEASE_COMMIT)
+	python3 -m docutils --halt=warning doc/integration.rst /dev/null

@@ -483,4 +483,4 @@ behind the SRAM pins*, *Clock tree built by script*, *Outline at RTL freeze*, *R
 *Clock trunks kept on met3 and met4 at global route*,
 *Synthesis mapping and the planned size* (adder map with the delay script), *Clock tree from a
 stage budget*, *Liberty views and their read-back*, *Clock trunks routed first on met3 and met4*, *Route of the fixed RTL with the
-budgeted tree*, *Third whole sign-off run*, *Fourth whole sign-off run*, *Fifth whole sign-off run*, *Area recovery of the lane arithmetic*, *Sixth whole sign-off run*, *Seventh whole sign-off run*, *Trial synthesis at two and three taps*, *Eighth whole sign-off run*, *Ninth whole sign-off run*, *Tenth whole sign-off run*.
+budgeted tree*, *Third whole sign-off run*, *Fourth whole sign-off run*, *Fifth whole sign-off run*, *Area recovery of the lane arithmetic*, *Sixth whole sign-off run*, *Seventh whole sign-off run*, *Trial synthesis at two and three taps*, *Eighth whole sign-off run*, *Ninth whole sign-off run*, *Liberty views with derates on release 2.0's database*, *Tenth whole sign-off run*.

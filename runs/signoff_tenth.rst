@@ -317,10 +317,11 @@ and the new test fails, where the old one would have passed. On the faulty model
 passed, with the same 15 stream and ring port checks.
 
 ``func.sdc`` bounds ``ring_rst_n`` by ``set_max_delay -ignore_clock_latency`` and the model gives it
-a recovery arc to ``ring_clk`` (-2.316 ns at ss). The block's worst path under that bound ends at the
+a setup arc to ``ring_clk`` (-2.316 ns at ss), which stands for the recovery checks of the
+ring's reset synchronizer. The block's worst path under that bound ends at the
 data input of the ring reset synchronizer's test-mode gate (``u_ring_reset/_6_/A``, 0.516 ns, slack
 9.484 ns), whose output ``func`` holds constant by case analysis, so no path passes through the gate.
-The synchronizer's flops themselves have 9.881 ns, because their recovery time of -0.397 ns counts
+The synchronizer's first flop has 9.881 ns, because their recovery time of -0.397 ns counts
 in the path's favour::
 
     Startpoint: ring_rst_n (input port)
@@ -333,8 +334,9 @@ in the path's favour::
 
 Against that recovery check the model reads 0.015 ns pessimistic. The miss therefore comes from the
 read-back's flat side, which takes the worst path to any pin, a gate input without a check included,
-while a model can only carry checks. Release 2.0's models, written by the same method, read 0.109
-ns on this port. The read-back was not changed, so it still fails, and the miss is listed in the
+while a model can only carry checks. Models written by the same method from release 2.0's final
+database read 0.109 ns on this port (record *Liberty views with derates on release 2.0's
+database*). The read-back was not changed, so it still fails, and the miss is listed in the
 README. The integration notes already tell the chip to take the reset bound from the block's own
 timing and not from the models.
 
