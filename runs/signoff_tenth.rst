@@ -340,4 +340,11 @@ database*). The read-back was not changed, so it still fails, and the miss is li
 README. The integration notes already tell the chip to take the reset bound from the block's own
 timing and not from the models.
 
+The integration notes were written from this run's database, views, reports and log by ``make
+integration-notes RUN_LOG=... RELEASE_COMMIT=74d9cda`` in a clean checkout of the generator's
+commit with this run's build folder: ``PASS integration figures, 175 figures, 0 failures`` and
+``PASS fill, 103 placeholders of 90 names, 0 names unfilled``. The generator refused the run's own
+checkout, whose ``runs/signoff.csv`` the run had renewed (``has local changes``), and stopped on a
+missing module before that module was committed.
+
 What was not run: gate-level simulation and mutants at three and four taps.
