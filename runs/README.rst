@@ -468,13 +468,23 @@ design area that OpenROAD reports (cells and macros) and its share of the core.
      - 0
      - 0 router violations, 0 antenna nets
      - 3.189 mm2 with decap and fill aside, 46.8%
+   * - eleventh whole sign-off run, release 3.0: clean checkout of df83bf6 (tag ``release-3.0``),
+       empty build folder, one command of 86 minutes, SIGNOFF PASS, ``--release`` PASS
+     - 38,566 cells
+     - synthesis to GDS, sign-off in both modes, hand-off views; final DEF equal to the tenth run's
+     - +0.328 (sign-off)
+     - 0
+     - +0.077
+     - 0
+     - 0 router violations, 0 antenna nets
+     - 3.189 mm2 with decap and fill aside, 46.8%
 
 The trial route's ECO round (extracted) moved setup to -1.356 ns (TNS -121.0 ns) and hold
 to +0.015 ns at ff, with no router marker and no antenna net left; see *Trial route ECO*.
 
 ``runs/signoff.csv`` holds the figures that ``signoff run signoff/rebinner.toml --record`` wrote in
-the tenth whole sign-off run (commit 74d9cda), the two-tap build of release 3.0; it is generated
-and not edited.
+the tenth whole sign-off run (commit 74d9cda), the two-tap build of release 3.0, which the eleventh
+left unchanged; it is generated and not edited.
 
 Records: *Synthesis mapping and the planned size*, *First placement of the full RTL*,
 *Clock tree on the placed design*, *Global route of the clock tree database*, *Trial route of the first placement*, *Registers
@@ -483,4 +493,4 @@ behind the SRAM pins*, *Clock tree built by script*, *Outline at RTL freeze*, *R
 *Clock trunks kept on met3 and met4 at global route*,
 *Synthesis mapping and the planned size* (adder map with the delay script), *Clock tree from a
 stage budget*, *Liberty views and their read-back*, *Clock trunks routed first on met3 and met4*, *Route of the fixed RTL with the
-budgeted tree*, *Third whole sign-off run*, *Fourth whole sign-off run*, *Fifth whole sign-off run*, *Area recovery of the lane arithmetic*, *Sixth whole sign-off run*, *Seventh whole sign-off run*, *Trial synthesis at two and three taps*, *Eighth whole sign-off run*, *Ninth whole sign-off run*, *Liberty views with derates on release 2.0's database*, *Tenth whole sign-off run*.
+budgeted tree*, *Third whole sign-off run*, *Fourth whole sign-off run*, *Fifth whole sign-off run*, *Area recovery of the lane arithmetic*, *Sixth whole sign-off run*, *Seventh whole sign-off run*, *Trial synthesis at two and three taps*, *Eighth whole sign-off run*, *Ninth whole sign-off run*, *Liberty views with derates on release 2.0's database*, *Tenth whole sign-off run*, *Eleventh whole sign-off run*.
