@@ -22,7 +22,7 @@ module control_registers #(
   input  logic        table_done,
   input  logic [31:0] table_read_data,
   input  logic [10:0] beat_index,
-  input  logic        read_active,
+  input  logic        tile_pending,
   input  logic [15:0] tile_count
 );
 
@@ -191,7 +191,7 @@ module control_registers #(
       ACTIVE_BASE: read_value = geometry_base;
       ACTIVE_ANGLE_STEP: read_value = geometry_angle_step;
       ACTIVE_CHANNEL_STEP: read_value = geometry_channel_step;
-      STATUS: read_value = {tile_count, 4'd0, read_active, beat_index};
+      STATUS: read_value = {tile_count, 4'd0, tile_pending, beat_index};
       CONFIG: read_value = {12'd0, revision, 3'd0, LATENCY[4:0], 4'd0, TAPS[3:0]};
       default: read_mapped = 1'b0;
     endcase

@@ -54,6 +54,7 @@ module rebinner #(
   logic [10:0]            beat_index;
   logic [15:0]            tile_count;
   logic                   read_active;
+  logic                   tile_pending;
 
   logic                   tap_read_enable;
   logic [7:0]             tap_read_address;
@@ -165,7 +166,7 @@ module rebinner #(
     .table_done            (table_done),
     .table_read_data       (table_read_data),
     .beat_index            (beat_index),
-    .read_active           (read_active),
+    .tile_pending          (tile_pending),
     .tile_count            (tile_count)
   );
 
@@ -349,6 +350,10 @@ module rebinner #(
       out_valid <= output_valid;
     end
   end
+
+  // status flag
+  // out_valid holds the last beat one cycle after read_active falls
+  assign tile_pending = read_active || out_valid;
 
   always_ff @(posedge clk) begin
     out_data <= {lane1_result, lane0_result};
