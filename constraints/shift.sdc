@@ -24,9 +24,10 @@ set_timing_derate -cell_delay -early 0.82 $sram_cells
 set_timing_derate -cell_delay -late 1.35 $sram_cells
 
 # slew
-# the SRAMs set a 0.04 ns limit on address and mask pins that no cell meets. Those pins are held to
-# this limit, the cells' own, and the flow keeps them within the macros' default of 0.5 ns.
-set_max_transition 1.5 [current_design]
+# the SRAMs set a 0.04 ns limit on address and mask pins that no cell meets, and those pins are held
+# to 0.5 ns instead. OpenSTA takes a slew limit only on the design, ports and clocks, so the whole
+# block gets it.
+set_max_transition 0.5 [current_design]
 
 source /opt/signoff/sdc.tcl
 
