@@ -66,4 +66,4 @@ reason = "ring reset input, asserted asynchronously and released through the rin
 [[crossing]]
 scheme = "reset"
 from = ["u_core_reset.stage_last", "u_ring_reset.stage_last"]
-reason = "each domain's synchronized reset clears a two-flop synchronizer in the other domain, whose output the other domain uses as its view of that reset"
+reason = "each domain's synchronized reset clears a two-flop synchronizer in the other domain, whose output the other domain uses as its view of that reset. The core reset also clears the ring's core_ready directly, and its fall reaches the capture of the two status bits and the update decode through logic on a path that no timing check covers (about 9 ns at ss). The status goes from 0 to 3 on two paths of different length, so a capture at a ring_clk edge within that delay of the fall may return any status, and an update at that edge is never executed but may leave the sticky error unchanged and may set the last address (Rebinner interface, section Core reset alone)"
