@@ -2,9 +2,10 @@ source flow/blocked_boxes.tcl
 
 # free sites
 # the rows, and the sites that fixed cells, macros with their halos and hard blockages take, are
-# collected once per stage. Cells placed with place_beside are added as they go.
+# collected once per stage. Cells placed with place_beside are added as they go. A fixed padded
+# cell takes its padding too, because the legalizer's check counts a fixed neighbour inside it.
 proc site_map {} {
-  global site_rows site_taken site_boxes site_held
+  global site_rows site_taken site_boxes site_held padded_masters
   set block [ord::get_db_block]
   set site_rows {}
   set site_taken {}
@@ -16,9 +17,14 @@ proc site_map {} {
   }
   foreach inst [$block getInsts] {
     set box [$inst getBBox]
-    if {![[$inst getMaster] isBlock] && [$inst getPlacementStatus] in {FIRM LOCKED FIXED COVER}} {
-      for {set y [$box yMin]} {$y < [$box yMax]} {incr y [[$inst getMaster] getHeight]} {
-        dict lappend site_taken $y [list [$box xMin] [$box xMax]]
+    set master [$inst getMaster]
+    if {![$master isBlock] && [$inst getPlacementStatus] in {FIRM LOCKED FIXED COVER}} {
+      set pad 0
+      if {[info exists padded_masters] && [$master getName] in $padded_masters} {
+        set pad [[$master getSite] getWidth]
+      }
+      for {set y [$box yMin]} {$y < [$box yMax]} {incr y [$master getHeight]} {
+        dict lappend site_taken $y [list [expr {[$box xMin] - $pad}] [expr {[$box xMax] + $pad}]]
       }
     }
   }
