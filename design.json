@@ -66,7 +66,8 @@
       "+test=ring_rules",
       "+test=model +ring_period_ns=13.333",
       "+test=first_ring_edge_in_core_reset",
-      "+test=test_mode"
+      "+test=test_mode",
+      "+test=status_end +ring_period_ns=13.333"
     ]
   },
   "spec": "doc/plan.rst",

@@ -18,7 +18,7 @@ TARGET_FIGURES := $(if $(BENCH_LOG),BENCH_LOG=$(BENCH_LOG),REPORT=$(SIGNOFF_REPO
 .PHONY: checks check-manufacturability check-clock-tree check-scan check-four-state check-targets
 .PHONY: check-multiplier check-faults fault-manufacturability fault-clock-tree fault-scan fault-four-state
 .PHONY: fault-targets fault-ir-share fault-multiplier fault-route-checks fault-bench-taps fault-outline fault-outline
-.PHONY: fault-spare-scan fault-spare-netlist fault-spare-floorplan fault-spare-clusters
+.PHONY: fault-spare-scan fault-spare-netlist fault-spare-floorplan fault-spare-clusters fault-status-flag
 
 checks: check-manufacturability check-clock-tree check-scan check-four-state check-multiplier check-targets
 
@@ -55,8 +55,8 @@ check-targets: | $(CHECK_DIR)
 # each one plants a fault in a copy and passes only when its check fails on it for that reason.
 # where the good database already fails, the planted fault must still worsen its own figure.
 check-faults: fault-manufacturability fault-clock-tree fault-scan fault-four-state fault-targets fault-ir-share \
-  fault-multiplier fault-route-checks fault-bench-taps fault-outline fault-spare-scan fault-spare-netlist \
-  fault-spare-floorplan fault-spare-clusters
+  fault-multiplier fault-status-flag fault-route-checks fault-bench-taps fault-outline fault-spare-scan \
+  fault-spare-netlist fault-spare-floorplan fault-spare-clusters
 
 # every rule must count more offenders on the damaged database than on the good one
 fault-manufacturability: | $(FAULT_DIR)
@@ -187,6 +187,22 @@ fault-multiplier: | $(FAULT_DIR)
 	! vvp -n $(FAULT_DIR)/multiplier/sim > $(FAULT_DIR)/multiplier/sim.log
 	grep '^FAIL multiplier' $(FAULT_DIR)/multiplier/sim.log
 	@echo "PASS fault multiplier: bit 0 of one carry word's a & b inverted fails"
+
+# release 3.1's status flag, read_active alone, on the status_end run
+STATUS_FLAG_DIR = $(FAULT_DIR)/status_flag
+fault-status-flag: | $(FAULT_DIR)
+	rm -rf $(STATUS_FLAG_DIR)
+	mkdir -p $(STATUS_FLAG_DIR)
+	cp -r rtl $(STATUS_FLAG_DIR)/
+	patch -d $(STATUS_FLAG_DIR) -p1 < tests/cases/status_flag_unmended.patch
+	$(MAKE) --no-print-directory $(STATUS_FLAG_DIR)/taps_$(BENCH_BUILD_TAPS)/obj/bench BENCH_DIR=$(STATUS_FLAG_DIR) \
+	  BENCH_RTL="$(addprefix $(STATUS_FLAG_DIR)/,$(BENCH_RTL))"
+	# the bench exits 0 after BENCH FAIL, so its log decides
+	$(STATUS_FLAG_DIR)/taps_$(BENCH_BUILD_TAPS)/obj/bench +verilator+seed+1 +test=status_end \
+	  +ring_period_ns=$(BENCH_PERIOD_NS) +period_ns=$(BENCH_PERIOD_NS) > $(STATUS_FLAG_DIR)/status_end.log 2>&1 || true
+	grep '^BENCH FAIL' $(STATUS_FLAG_DIR)/status_end.log
+	grep -E '^ERROR .*status_end read [0-9]+: STATUS\[11\] 0 with out_valid high' $(STATUS_FLAG_DIR)/status_end.log
+	@echo "PASS fault status flag: STATUS[11] of read_active alone reads 0 at a tile's last output beat"
 
 # the ECO's wiring checks pass on the final database and stop on it once one net has lost its wires
 fault-route-checks: | $(FAULT_DIR)

@@ -326,8 +326,9 @@ class Rebinner:
         self.tile_count = (self.tile_count + 1) % 65536
 
     def read_active(self, edge):
-        # exact edges of this bit are not specified
-        return any(last < edge <= last + latency(self.taps) + TILE_BEATS - 1 for last in self.last_beat_edges)
+        # a read's edge is its acknowledge, which ends the cycle it returns. the last output beat is
+        # registered at edge last + L + 2047 and stays on the port until the next edge.
+        return any(last < edge <= last + latency(self.taps) + TILE_BEATS for last in self.last_beat_edges)
 
     def read_register(self, address, edge=0):
         if TAP_TABLE <= address < ROW_TABLE:
@@ -722,6 +723,13 @@ def run_selftest():
     test.equal("commit reads 0", rebinner.read_register(GEOMETRY_COMMIT), (0, False))
     test.equal("config at TAPS 4", rebinner.read_register(CONFIG), (0x1104, False))
     test.equal("status after one tile", rebinner.read_register(STATUS, 10000), (0x10000, False))
+    last_output = rebinner.outputs[-1][0]
+    test.equal("status flag at the last beat's edge", rebinner.read_register(STATUS, 2055), (0x10000, False))
+    test.equal("status flag after the last beat", rebinner.read_register(STATUS, 2056), (0x10800, False))
+    test.equal("status flag with the last output beat on the port", rebinner.read_register(STATUS, last_output + 1),
+               (0x10800, False))
+    test.equal("status flag after the last output beat", rebinner.read_register(STATUS, last_output + 2),
+               (0x10000, False))
     test.equal("write to a read-only register", rebinner.write_register(ACTIVE_BASE, 1), True)
     test.equal("read of 0x209", rebinner.read_register(0x209), (0, True))
     test.equal("read of 0x3ff", rebinner.read_register(0x3FF), (0, True))

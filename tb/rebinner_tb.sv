@@ -12,6 +12,8 @@ module rebinner_tb;
   localparam int PARTIAL_RAYS = 16;
   localparam int PARTIAL_PERCENT = 24;
   localparam int TIMED_SKEWS = 40;
+  localparam int END_CYCLES_IN_OUTPUT = 5;
+  localparam int END_CYCLES_AFTER = 3;
   localparam real SAMPLE_WINDOW = 0.5;
   localparam longint NEVER = 64'sh3fff_ffff_ffff_ffff;
 
@@ -88,12 +90,16 @@ module rebinner_tb;
   real    watchdog_us = 5000.0;
   bit     checks_on = 1'b0;
 
+  // added once to a low phase of ring_clk, to move its phase against clk
+  realtime ring_stretch = 0.0;
+
   // clocks
   longint  cycle = 0;
   longint  ring_edges = 0;
   realtime last_clk_rise = 0.0;
   realtime last_ring_rise = 0.0;
   realtime clk_rise_period = 13.333;
+  realtime ring_rise_period = 100.0;
 
   initial begin
     void'($value$plusargs("period_ns=%f", clk_period));
@@ -117,7 +123,8 @@ module rebinner_tb;
           ring_clk = 1'b1;
           #(ring_period / 2.0);
           ring_clk = 1'b0;
-          #(ring_period / 2.0);
+          #(ring_period / 2.0 + ring_stretch);
+          ring_stretch = 0.0;
         end
       end
     join_none
@@ -132,6 +139,8 @@ module rebinner_tb;
 
   always @(posedge ring_clk) begin
     ring_edges <= ring_edges + 1;
+    if (last_ring_rise > 0.0)
+      ring_rise_period <= $realtime - last_ring_rise;
     last_ring_rise <= $realtime;
   end
 
@@ -569,9 +578,9 @@ module rebinner_tb;
   int     latency_rises = 0;
   bit     previous_out_valid = 1'b0;
 
-  // status history for window checks of STATUS reads
+  // status and out_valid of each cycle, for STATUS reads
   logic [31:0] status_value [4096];
-  logic [31:0] status_care [4096];
+  bit          output_seen [4096];
 
   function automatic logic [15:0] make_sample();
     case (data_mode)
@@ -641,25 +650,15 @@ module rebinner_tb;
     end
   endfunction
 
+  // STATUS[11] is 1 from the cycle after a tile's last beat is accepted to the cycle of its last output beat
   function automatic void record_status();
-    logic [31:0] value;
-    logic [31:0] care;
-    longint distance;
-    bit active;
-    bit unsure;
-    active = 1'b0;
-    unsure = 1'b0;
-    foreach (tile_ends[i]) begin
-      distance = cycle - tile_ends[i];
-      if (distance >= LATENCY && distance <= BEATS)
-        active = 1'b1;
-      else if (distance >= 0 && distance <= LATENCY + BEATS)
-        unsure = 1'b1;
-    end
-    value = {16'(in_tile), 4'd0, active, 11'(in_beat)};
-    care = active ? 32'hffff_ffff : (unsure ? 32'hffff_f7ff : 32'hffff_ffff);
-    status_value[cycle[11:0]] = value;
-    status_care[cycle[11:0]] = care;
+    bit pending;
+    pending = 1'b0;
+    foreach (tile_ends[i])
+      if (cycle >= tile_ends[i] && cycle - tile_ends[i] < LATENCY + BEATS)
+        pending = 1'b1;
+    status_value[cycle[11:0]] = {16'(in_tile), 4'd0, pending, 11'(in_beat)};
+    output_seen[cycle[11:0]] = (out_valid === 1'b1);
   endfunction
 
   function automatic void check_output();
@@ -794,7 +793,8 @@ module rebinner_tb;
   bit          read_pending = 1'b0;
   int          read_kind = 0;
   logic [31:0] read_value = 32'd0;
-  longint      read_cycle = 0;
+  longint      status_first = 0;
+  longint      status_last = 0;
   longint      update_cycle = 0;
   longint      update_edge = 0;
   realtime     update_time = 0.0;
@@ -882,7 +882,6 @@ module rebinner_tb;
     if (op == OP_READ) begin
       read_pending = 1'b1;
       read_kind = 0;
-      read_cycle = update_cycle;
       read_address = address;
       if (is_table(address)) begin
         read_value = table_latest(int'(address));
@@ -900,6 +899,9 @@ module rebinner_tb;
           STATUS: begin
             read_value = 32'd0;
             read_kind = 1;
+            plan_execution(update_time, status_first, status_last);
+            if (status_first <= update_cycle)
+              fail($sformatf("STATUS read timed from an update edge at %0.3f ns, before its own", update_time));
           end
           CONFIG: begin
             read_value = {12'd0, EXPECTED_REVISION, 3'd0, 5'(LATENCY), 4'd0, 4'(TAPS)};
@@ -960,11 +962,29 @@ module rebinner_tb;
     command_in_flight = 1'b0;
   endfunction
 
-  function automatic bit status_in_window(logic [31:0] data, longint first, longint last);
+  // first cycle of the window whose status matches the read in the bits of care, or -1
+  function automatic longint status_in_window(logic [31:0] data, logic [31:0] care, longint first, longint last);
     for (longint t = first; t <= last; t++)
-      if (((data ^ status_value[t[11:0]]) & status_care[t[11:0]]) == 32'd0)
-        return 1'b1;
-    return 1'b0;
+      if (((data ^ status_value[t[11:0]]) & care) == 32'd0)
+        return t;
+    return -1;
+  endfunction
+
+  // cycles after the edges from first to last in which the core may execute a register command.
+  // an update edge within SAMPLE_WINDOW of a clk rise may be taken at that rise or the next.
+  function automatic void plan_execution(realtime update_rise, output longint first, output longint last);
+    longint rise_after;
+    realtime next_rise;
+    rise_after = cycle + longint'($floor((update_rise - last_clk_rise) / clk_rise_period)) + 1;
+    next_rise = last_clk_rise + real'(rise_after - cycle) * clk_rise_period;
+
+    // acknowledge at the fourth rise from rise_after, execution in the cycle before it
+    first = rise_after + 2;
+    last = rise_after + 2;
+    if (next_rise - update_rise < SAMPLE_WINDOW)
+      last = last + 1;
+    if (update_rise - (next_rise - clk_rise_period) < SAMPLE_WINDOW)
+      first = first - 1;
   endfunction
 
   // CONFIG fields of Rebinner interface, section Register map
@@ -987,6 +1007,7 @@ module rebinner_tb;
 
   // compares a capture that reported not busy
   function automatic void check_capture(logic [43:0] got, string what);
+    longint matched;
     if (read_pending) begin
       case (read_kind)
         0: begin
@@ -999,9 +1020,15 @@ module rebinner_tb;
           model_response = read_value;
         end
         1: begin
-          if (!status_in_window(got[33:2], read_cycle, cycle))
-            fail($sformatf("%s: STATUS read %08h matches no cycle from edge %0d to %0d", what, got[33:2],
-                           read_cycle, cycle));
+          if (status_in_window(got[33:2], 32'hffff_ffff, status_first, status_last) < 0) begin
+            matched = status_in_window(got[33:2], 32'hffff_f7ff, status_first, status_last);
+            if (matched >= 0)
+              fail($sformatf("%s: STATUS %08h executed in the cycle after edge %0d, STATUS[11] %b, expected %b", what,
+                             got[33:2], matched, got[13], status_value[matched[11:0]][11]));
+            else
+              fail($sformatf("%s: STATUS read %08h matches no cycle from edge %0d to %0d", what, got[33:2],
+                             status_first, status_last));
+          end
           model_response = got[33:2];
         end
         default: model_response = got[33:2];
@@ -2044,6 +2071,104 @@ module rebinner_tb;
     finish_run(1, PARTIAL_PERCENT);
   endtask
 
+  // moves the ring_clk rises to the given time after the clk rises, with the ring idle
+  task automatic set_ring_phase(realtime offset);
+    realtime stretch;
+    @(posedge ring_clk);
+    stretch = offset - ($realtime - last_clk_rise);
+    while (stretch < 0.0)
+      stretch = stretch + clk_rise_period;
+    ring_stretch = stretch;
+    @(posedge ring_clk);
+    if ($realtime - last_clk_rise < offset - 0.01 || $realtime - last_clk_rise > offset + 0.01)
+      fail($sformatf("ring_clk rises %0.3f ns after clk, planned %0.3f ns", $realtime - last_clk_rise, offset));
+  endtask
+
+  // STATUS reads executed in the last cycles of a tile's output and in the cycles after it, two per cycle
+  task automatic run_status_end();
+    longint target;
+    longint first;
+    longint last;
+    longint from_end;
+    realtime planned_update;
+    logic [31:0] value;
+    int offset;
+    int reads;
+    int reads_in_output;
+    int reads_at_last_beat;
+    int reads_after;
+
+    // the update edge can be stepped one cycle at a time only with ring_clk at the clk period
+    if (ring_period < clk_period - 0.001 || ring_period > clk_period + 0.001) begin
+      fail($sformatf("status_end needs ring_clk at the clk period, got %0.3f ns against %0.3f ns", ring_period,
+                     clk_period));
+      finish_run(0, 0);
+    end
+    random_tables();
+    load_tables(PARTIAL_RAYS);
+    ring_settle();
+    reads_in_output = 0;
+    reads_at_last_beat = 0;
+    reads_after = 0;
+
+    reads = 2 * (END_CYCLES_IN_OUTPUT + END_CYCLES_AFTER);
+    for (int i = 0; i < reads; i++) begin
+      offset = i / 2 - END_CYCLES_IN_OUTPUT + 1;
+
+      // update edge a quarter or three quarters of a period after a clk rise, half a period later each read
+      set_ring_phase(clk_rise_period * (i % 2 == 0 ? 0.25 : 0.75));
+
+      // the next tile is sent during this one's output, except its last beat, which waits for the read
+      stream_tiles(1);
+      wait_input_beats(i + 1, 0);
+      if (i + 1 < reads) begin
+        stream_tile_limit = i + 2;
+        stream_beat_limit = BEATS - 1;
+      end
+      target = tile_ends[tile_ends.size() - 1] + LATENCY + BEATS - 1 + offset;
+
+      // with the ring idle, a read posted at a falling ring_clk edge updates at the 47th rise after it
+      do begin
+        @(negedge ring_clk);
+        planned_update = last_ring_rise + 47.0 * ring_rise_period;
+        plan_execution(planned_update, first, last);
+      end while (first < target);
+      if (first != target || last != target)
+        fail($sformatf("status_end read %0d: execution after edges %0d to %0d, planned after edge %0d", i, first,
+                       last, target));
+      ring_read(STATUS);
+      if (update_time < planned_update - 0.01 || update_time > planned_update + 0.01)
+        fail($sformatf("status_end read %0d: update edge at %0.3f ns, planned at %0.3f ns", i, update_time,
+                       planned_update));
+      ring_settle();
+      value = model_response;
+      wait_tiles_checked(i + 1);
+
+      // bit 11 against out_valid at the ports, beside the window check of every read
+      from_end = target - last_valid_cycle;
+      if (output_seen[target[11:0]]) begin
+        reads_in_output++;
+        if (from_end == 0)
+          reads_at_last_beat++;
+        if (value[11] !== 1'b1)
+          fail($sformatf("status_end read %0d: STATUS[11] 0 with out_valid high, after edge %0d, %0d from the %s (%08h)",
+                         i, target, from_end, "last output beat", value));
+      end else if (from_end > 0) begin
+        reads_after++;
+        if (value[11] !== 1'b0)
+          fail($sformatf("status_end read %0d: STATUS[11] 1 after edge %0d, %0d after the last output beat (%08h)",
+                         i, target, from_end, value));
+      end
+    end
+
+    $display("status_end: %0d reads with out_valid high, %0d of them at the last beat, %0d after the output",
+             reads_in_output, reads_at_last_beat, reads_after);
+    if (reads_in_output != 2 * END_CYCLES_IN_OUTPUT || reads_at_last_beat != 2 || reads_after != 2 * END_CYCLES_AFTER)
+      fail($sformatf("status_end: reads planned as %0d with out_valid high, 2 at the last beat and %0d after",
+                     2 * END_CYCLES_IN_OUTPUT, 2 * END_CYCLES_AFTER));
+    finish_run(reads, PARTIAL_PERCENT);
+  endtask
+
   logic [31:0] file_geometry [3];
 
   task automatic run_model();
@@ -2099,6 +2224,7 @@ module rebinner_tb;
       "model": run_model();
       "first_ring_edge_in_core_reset": run_first_ring_edge_in_core_reset();
       "test_mode": run_test_mode();
+      "status_end": run_status_end();
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run(0, 0);
