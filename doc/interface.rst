@@ -456,7 +456,8 @@ Operations and status
      - busy: a command is in flight, or the core is in reset or re-aligning
        after a reset
 
-Status 3 takes precedence over status 2, and status 1 is never returned.
+Status 3 takes precedence over status 2. Status 1 is never returned, except by
+a capture at an edge shortly after ``rst_n`` falls (section Core reset alone).
 
 A read or write update is accepted only if the ring is not busy and a capture
 has been taken since the segment left reset and since the previous read or
@@ -470,7 +471,7 @@ own capture.
 
 The busy time of an accepted command is fixed. Counting rising edges of ``clk``
 from the first one after the ``ring_update`` edge, the core acknowledges a
-register read or write at the fourth, a table write at the seventh (the eighth
+register read or write, or an access to an unmapped address, at the fourth, a table write at the seventh (the eighth
 when it is held for a lane read), and a table read at the eighth. A capture
 returns status 3 at each ``ring_clk`` edge up to and including the third after
 the acknowledge, and the completed status from the fourth. An update edge
@@ -572,9 +573,11 @@ lane angle ``a`` reads view ``a`` at every channel.
      - tiles received since the core reset, modulo 65,536, counted when a
        tile's last beat is accepted
 
-``STATUS[11]`` is 1 whenever it is sampled during a tile's output, and 0 once
-the input has been idle for more than ``L + 2,048`` cycles. The cycles at which
-it changes are not specified.
+``STATUS[11]`` is 1 from the cycle after the edge that accepts a tile's last
+beat up to and including the cycle in which that tile's last output beat is on
+``out_data``, and 0 in every other cycle. It is therefore 1 in every cycle in
+which ``out_valid`` is high, and 0 once the input has been idle for more than
+``L + 2,048`` cycles.
 
 .. list-table:: ``CONFIG``
    :header-rows: 1
@@ -609,9 +612,8 @@ output to its high output. This release therefore reads ``0x0000_0F02``
 (``0x0000_1003`` at ``TAPS = 3`` and ``0x0000_1104`` at ``TAPS = 4``), and its
 first change of metal alone reads ``0x0001_0F02``.
 
-A register is read or written in the ``clk`` cycle in which the core executes
-the command, which is not visible at the ports. A testbench can rely on a value
-only where it is stable across the whole access.
+The core executes a register read or write in the ``clk`` cycle that ends at the
+edge of its acknowledge, and a read returns the register's value in that cycle.
 
 Geometry
 ========
@@ -670,9 +672,10 @@ waiting for a ``ring_clk`` edge. From the first rising edge of ``ring_clk``
 after the fall until the ring sees the core re-aligned (see below), the ring
 captures status 3, and every read or write update is dropped and sets the
 sticky error. Op 3 still clears the error, and capture and shift work as
-usual. For a fall inside the setup and hold window of an edge, a capture at
-that edge may still give the status from before the reset, and an update at
-that edge is never executed but may leave the sticky error unchanged.
+usual. For a fall within the delay of the ring's untimed path from ``rst_n``
+(about 9 ns at ss) before an edge, a capture at that edge may return any
+status, and an update at that edge is never executed but may leave the sticky
+error unchanged and may set the last address.
 
 The core leaves reset at the second rising edge of ``clk`` after ``rst_n``
 rises. ``in_ready`` is high after that edge, so the first beat can be accepted
@@ -706,9 +709,9 @@ the tables are not affected.
 The segment acts on ``ring_capture``, ``ring_shift`` and ``ring_update`` from
 the third rising edge of ``ring_clk`` after ``ring_rst_n`` rises, for a rise
 outside the setup and hold window of an edge. A scan whose capture comes at that
-edge or later works normally. A scan started one edge earlier loses its capture
-and its first shift, and its update is dropped with the sticky error set, so a
-command shifted by one bit is never executed. After the reset the ring captures
+edge or later works normally. A scan whose capture comes earlier loses that
+capture and any shift before the third edge, and its update never executes a
+read or write. After the reset the ring captures
 status 3 until the acknowledge it sees equals its request (0).
 
 Test mode
@@ -776,7 +779,9 @@ Meeting requests
    * - ring read or write update at any ``ring_clk`` edge from the first
        after ``rst_n`` falls until the ring sees the core re-aligned
      - dropped with the sticky error and never replayed, and a capture at any
-       of those edges, the first included, gives status 3
+       of those edges gives status 3. At an edge within the delay of the
+       ring's untimed path from ``rst_n``, section Core reset alone gives the
+       outcome instead
    * - command in flight when the core reset is asserted
      - executed before the reset or never, response not specified
    * - command in flight across a ring reset
@@ -787,6 +792,8 @@ Meeting requests
        tile 0
    * - scan at the first edges after the ring reset ends
      - a capture at the third ``ring_clk`` edge after ``ring_rst_n`` rises
-       counts, one at the second edge does not and its update is dropped
+       counts. A scan whose capture comes earlier loses that capture and any
+       shift before the third edge, and its update never executes a read or
+       write
    * - ``STATUS`` read and a beat or tile boundary
      - the value of the cycle in which the core executes the read
