@@ -198,12 +198,15 @@ proc sink_window {taps} {
   return [list $early $late]
 }
 
-# delay added ahead of a clkinv_16 tap at ss, as read on the two-tap placement: clkbuf_1 0.69 to
-# 0.71 ns, clkbuf_4 0.37 to 0.40 ns and clkbuf_8 0.29 to 0.32 ns. The clkbuf_8 threshold is kept
-# below its delay, because the overshoot step below takes back any cell that makes its tap later than
-# the latest tap without a cell. Each run prints the delays again for the placement at hand.
+# delay added ahead of a clkinv_16 tap at ss, as read on the two-tap placement: clkdlybuf4s25_2 0.72
+# to 0.75 ns, clkdlybuf4s18_2 0.55 to 0.58 ns, clkbuf_4 0.37 to 0.40 ns and clkbuf_8 0.29 to 0.32 ns.
+# The clkbuf_8 threshold is kept below its delay, because the overshoot step below takes back any cell
+# that makes its tap later than the latest tap without a cell. Each run prints the delays again for
+# the placement at hand. The two delay buffers keep the tap input's slew near 0.4 ns, where a
+# clkbuf_1 of the same delay gave about 0.85 ns against the 0.5 ns limit.
 set delay_cells [list \
-  0.71 sky130_fd_sc_hd__clkbuf_1 \
+  0.75 sky130_fd_sc_hd__clkdlybuf4s25_2 \
+  0.58 sky130_fd_sc_hd__clkdlybuf4s18_2 \
   0.38 sky130_fd_sc_hd__clkbuf_4 \
   0.24 sky130_fd_sc_hd__clkbuf_8]
 set taps [tap_arrivals]
