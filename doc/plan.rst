@@ -1190,10 +1190,12 @@ structure:
   lane, two for the writer).
 * Every path holds an even number of inverters, so every sink and every clock gate sees the clock
   in phase.
-* Each tap whose latest sink arrives early by at least 0.22, 0.35 or 0.59 ns gets one
-  ``clkbuf_8``, ``clkbuf_4`` or ``clkbuf_1`` ahead of its inverter. These are the delays that one
-  such cell added ahead of a ``clkinv_16`` at ss on the placement of the run *Clock tree from a
-  stage budget*. They have not been read again on the two-tap placement.
+* Each tap whose latest sink arrives early by at least 0.24, 0.38, 0.58 or 0.75 ns gets one
+  ``clkbuf_8``, ``clkbuf_4``, ``clkdlybuf4s18_2`` or ``clkdlybuf4s25_2`` ahead of its inverter.
+  These are the delays that one such cell adds ahead of a ``clkinv_16`` at ss on the two-tap
+  placement, except for ``clkbuf_8``, whose 0.29 to 0.32 ns are rounded down. The two delay buffers
+  drive the inverter's 41 fF with a slew of about 0.4 ns, within the 0.5 ns limit, where a
+  ``clkbuf_1`` of about the same delay gave 0.8 to 0.9 ns.
 * ``ring_clk`` has no insertion target. Two ``clkbuf_16`` repeaters carry it from its port buffer
   to the middle of its registers, whose clusters hang on the last of them.
 * The tree's cells are fixed and its nets kept out of repair from then on.

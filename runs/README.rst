@@ -507,6 +507,37 @@ design area that OpenROAD reports (cells and macros) and its share of the core.
      - 0
      - 0 router violations, 0 antenna nets
      - 3.149 mm2 of cells and macros in sign-off, 46.2%
+   * - first start of release 3.2 (``STATUS[11]`` and the 0.5 ns slew bound), commit e9fc0b9,
+       development folder, stopped by DPL-0033 (record *Thirteenth whole sign-off run*)
+     - 38,615 cell instances in the netlist, macros aside, and 2,340 spare cells
+     - repair, detailed placement failed
+     -
+     -
+     -
+     -
+     -
+     -
+   * - second start of release 3.2: clean checkout of f3ad258, empty build folder, stopped in the
+       ECO's first pass on 27 ``clkbuf_1`` balance nets at 0.77 to 0.86 ns
+     - 38,615 cell instances in the netlist, macros aside, and 2,340 spare cells
+     - signal route, antenna diodes, ECO started
+     - -0.029 (flow, routed and extracted, before the ECO)
+     - -0.029
+     - +0.071
+     - 0
+     - 0 antenna nets after two diode rounds
+     - 3.213 mm2, 47%, after detailed placement
+   * - thirteenth whole sign-off run, release 3.2: clean checkout of e25bd5c, empty build folder,
+       stopped in the ECO's first pass, no sign-off
+     - 38,615 cell instances in the netlist, macros aside, and 2,340 spare cells
+     - signal route, antenna diodes, ECO started
+     - +0.111 (flow, routed and extracted, before the ECO); +0.172 with ``scan_en`` and
+       ``test_mode`` at 0
+     - 0
+     - +0.065
+     - 0
+     - 0 router violations, 0 antenna nets
+     - 3.213 mm2, 47%, after detailed placement
 
 The trial route's ECO round (extracted) moved setup to -1.356 ns (TNS -121.0 ns) and hold
 to +0.015 ns at ff, with no router marker and no antenna net left; see *Trial route ECO*.
@@ -522,4 +553,4 @@ behind the SRAM pins*, *Clock tree built by script*, *Outline at RTL freeze*, *R
 *Synthesis mapping and the planned size* (adder map with the delay script), *Clock tree from a
 stage budget*, *Liberty views and their read-back*, *Clock trunks routed first on met3 and met4*, *Route of the fixed RTL with the
 budgeted tree*, *Third whole sign-off run*, *Fourth whole sign-off run*, *Fifth whole sign-off run*, *Area recovery of the lane arithmetic*, *Sixth whole sign-off run*, *Seventh whole sign-off run*, *Trial synthesis at two and three taps*, *Eighth whole sign-off run*, *Ninth whole sign-off run*, *Liberty views with derates on release 2.0's database*, *Tenth whole sign-off run*, *Eleventh whole sign-off run*, *Development build of the spare-cell base*,
-*Metal-only rehearsal*, *Twelfth whole sign-off run*.
+*Metal-only rehearsal*, *Twelfth whole sign-off run*, *Thirteenth whole sign-off run*.

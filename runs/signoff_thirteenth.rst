@@ -1,0 +1,140 @@
+Thirteenth whole sign-off run
+=============================
+
+The release run of release 3.2: ``STATUS[11]`` counts the east-edge output register, both mode
+constraints hold the block to a 0.5 ns slew, the bound of the SRAM address and mask pins, and the
+locked limits give the planned size as 38,000 cells.
+
+Earlier starts
+--------------
+
+Two starts of the same change stopped before sign-off, and each led to a flow fix.
+
+The first, from commit e9fc0b9 at eight threads in a development folder, stopped in detailed
+placement. The spare stage had put a cluster's tie cell, which is padded, beside the point where
+the repair stage then fixed an SRAM input driver. ``place_beside`` kept its own cell's padding clear
+but not that of a fixed neighbour, so the legalizer's check failed::
+
+   [WARNING DPL-0011] Padding check failed (1).
+    sram_driver_233
+   [ERROR DPL-0033] detailed placement checks failed.
+
+The two cells sat at x = 417.22 to 419.06 um (``sram_driver_233``, ``buf_2``) and 419.06 to
+420.44 um (``spare_42_tie_0``, ``conb_1``) in one row. Commit 3d8ddab makes every fixed padded cell
+take its padding in the map of free sites. The release 3.1 run had the same code and a different
+spare placement.
+
+The second, a clean checkout of commit f3ad258 with an empty build folder and ``HOME``, ran
+from 20:33 to 22:16 (UTC) and was stopped in the ECO's first pass. Placement, the tree, global
+route and the signal route were clean, but the ECO's one-corner report at ss showed the clock tree's
+``clkbuf_1`` balance cells over the restored limit::
+
+   u_lane1_clock_0_1_1/A                   0.50    0.86   -0.36 (VIOLATED)
+   clk_balance_78/X                        0.50    0.86   -0.36 (VIOLATED)
+   ...
+   clk_balance_36/X                        0.50    0.77   -0.27 (VIOLATED)
+   u_control/_1643_/B                      0.50    0.54   -0.04 (VIOLATED)
+
+A ``clkbuf_1`` gets its 0.7 ns of delay from a slow edge into the 41 fF input of a ``clkinv_16``
+tap, and repair leaves clock nets alone, so all 27 such cells would have failed the ``signoff``
+electrical check. Commit e25bd5c makes the two longest balance steps ``clkdlybuf4s25_2`` and
+``clkdlybuf4s18_2``. On the second start's placement the tree stage then gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``clkbuf_1`` as the longest step
+     - two delay buffers
+   * - balance cells
+     - 27 ``clkbuf_1`` (0.688 to 0.714 ns), 71 ``clkbuf_4``, 4 ``clkbuf_8``
+     - 21 ``clkdlybuf4s25_2`` (0.724 to 0.743 ns), 41 ``clkdlybuf4s18_2`` (0.545 to 0.577 ns),
+       36 ``clkbuf_4``, 4 ``clkbuf_8``
+   * - sinks after balance
+     - 2.962 to 3.319 ns
+     - 2.963 to 3.319 ns
+   * - worst balance output slew at ss, placement estimate
+     - about 0.86 ns routed
+     - 0.382 ns
+
+On the second start's routed database (antenna stage, slow extraction) the untimed path from
+``rst_n`` through the clear of the ring's ``core_ready`` to the two status capture registers was
+read in OpenSTA with ``sta_preset_clear_arcs_enabled`` set and ``report_checks -unconstrained``:
+7.463 ns to ``data_register[0]`` and 4.333 ns to ``data_register[1]`` at ss, the first through a
+chain of 13 repeaters from the ring's status logic.
+
+The second start's stage figures, for comparison with this run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - figures from the stage logs
+   * - spare cells
+     - ``registers to serve: 4839``, ``spare clusters: 78``, ``spare cells: 2340 in 78 clusters of 30``
+   * - repair
+     - ``Found 2450 slew violations``, ``Inserted 6896 buffers in 2687 nets`` (the 0.5 ns limit)
+   * - placement
+     - WNS +0.280 ns, hold +0.048 ns after detailed placement, 3,212,711 um2, 47%
+   * - global route with repair
+     - overflow 0 (met1 20.1%, met2 18.9%, met3 12.8%, met4 5.9% used), WNS +0.025 ns, hold
+       +0.008 ns, ``clk`` rise latency 2.586 to 3.271 ns
+   * - signal route and antennas
+     - 2.77 m of wire; 36 and 1 diodes in two rounds, 0 antenna nets
+   * - ECO, before its first pass
+     - setup -0.029 ns with ``scan_en`` and ``test_mode`` at 0, hold +0.071 ns, ``misses in one-corner sessions: 60``, of
+       which the report lists 59 pins, 54 of them on the 27 balance nets
+
+This run
+--------
+
+``make signoff THREADS=12`` started at 22:17 (UTC) in a clean checkout of commit e25bd5c with an
+empty build folder and ``HOME`` set to an empty folder. Up to the tree stage it gave the second
+start's figures exactly, and the tree stage gave the figures of the table above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - ended
+     - figures from the stage logs
+   * - spare cells
+     - 22:27
+     - ``spare clusters: 78``, ``spare cells: 2340 in 78 clusters of 30``
+   * - repair and placement
+     - 22:51
+     - ``Found 2450 slew violations``, ``Inserted 6896 buffers in 2687 nets``; WNS +0.280 ns,
+       hold +0.048 ns after detailed placement, 3,212,711 um2, 47%
+   * - clock tree
+     - 22:53
+     - ``after balance: 100 cells (37 made faster and 2 taken out in 1 rounds), sinks 2.963 to
+       3.319 ns``
+   * - global route with repair
+     - 23:09
+     - overflow 0 (met1 20.0%, met2 18.9%, met3 12.8%, met4 5.9% used), WNS +0.073 ns, hold
+       +0.055 ns, ``clk`` rise latency 2.633 to 3.265 ns with global-route parasitics
+   * - signal route
+     - 23:40
+     - 2.77 m of wire
+   * - antenna diodes
+     - 23:59
+     - 37 and 1 diodes in two rounds, 0 antenna nets
+   * - ECO, before its first pass
+     - 00:00
+     - setup +0.111 ns, +0.172 ns with ``scan_en`` and ``test_mode`` at 0, hold +0.065 ns;
+       ``misses in one-corner sessions: 14``, none of them on a clock net. The slow report lists nine
+       data pins at 0.50 to 0.54 ns, five of them antenna diodes, and one SRAM data output over its
+       load
+
+The detailed route ended with ``Number of violations = 0``. The balance cells of commit e25bd5c
+left no clock pin over the 0.5 ns limit in the ECO's one-corner reports, routed and extracted. The
+run was stopped in the ECO's first pass, so no sign-off, hand-off or own check ran on it, and no
+figure of release 3.2 has a sign-off verdict.
+
+What was not run
+----------------
+
+The ``signoff`` command, the own checks and their fault demonstrations, ``make handoff`` and ``make
+integration-notes`` on release 3.2. Outside this run, the testbench, coverage and mutants passed in
+``.ci/run`` on commit e25bd5c, and ``signoff run --early`` passed on the second start's placed
+database.
