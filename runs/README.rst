@@ -528,9 +528,10 @@ design area that OpenROAD reports (cells and macros) and its share of the core.
      - 0 antenna nets after two diode rounds
      - 3.213 mm2, 47%, after detailed placement
    * - thirteenth whole sign-off run, release 3.2: clean checkout of e25bd5c, empty build folder,
-       stopped in the ECO's first pass, no sign-off
+       failed in the ECO's first pass after 103 minutes (DPL-0036 on three hand-placed buffers), no
+       sign-off
      - 38,615 cell instances in the netlist, macros aside, and 2,340 spare cells
-     - signal route, antenna diodes, ECO started
+     - signal route, antenna diodes, ECO failed
      - +0.111 (flow, routed and extracted, before the ECO); +0.172 with ``scan_en`` and
        ``test_mode`` at 0
      - 0

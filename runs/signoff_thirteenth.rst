@@ -127,9 +127,24 @@ start's figures exactly, and the tree stage gave the figures of the table above.
        load
 
 The detailed route ended with ``Number of violations = 0``. The balance cells of commit e25bd5c
-left no clock pin over the 0.5 ns limit in the ECO's one-corner reports, routed and extracted. The
-run was stopped in the ECO's first pass, so no sign-off, hand-off or own check ran on it, and no
-figure of release 3.2 has a sign-off verdict.
+left no clock pin over the 0.5 ns limit in the ECO's one-corner reports, routed and extracted.
+
+The ECO's first pass then stopped. ``repair_design`` found 4 slew and 1 capacitance misses in its
+own view and repaired 5 nets without a buffer, and the ECO buffered the extracted misses by hand::
+
+   pass 1, nets buffered by hand for extracted misses: 5 (net2361, u_buffer/net4532,
+     u_buffer/net7244, u_buffer/read_b0_port0\[0\], u_lane0/net6422)
+   pass 1, decap cells removed for new or resized cells: 94
+   Total cells:                       5
+   Diamond Move Failure:              3
+   [INFO DPL-0035]  u_buffer/eco_1_buffer_18536
+   [INFO DPL-0035]  u_lane0/eco_1_buffer_48539
+   [INFO DPL-0035]  u_buffer/eco_1_buffer_28537
+   [ERROR DPL-0036] Detailed placement failed.
+
+``make signoff`` exited 2 at 00:00 (103 minutes). The legalization moves only the new and resized
+cells, with every other cell locked. Why three of the five found no free site within its reach was
+not diagnosed before the run ended, and no sign-off, hand-off or own check ran on it.
 
 What was not run
 ----------------
