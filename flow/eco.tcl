@@ -6,6 +6,7 @@ load_stage 5_4_antennas.odb
 source flow/padding.tcl
 source flow/clock_network.tcl
 source flow/decap.tcl
+source flow/route_point.tcl
 lassign [fix_clock_network] clock_cells clock_nets
 # with the flow's fanout limit, repair here split routed nets into buf_1 trees that it timed
 # without parasitics, and those broke the slew and capacitance limits at sign-off. The
@@ -122,6 +123,12 @@ while {1} {
   # for a slew miss at one input pin, at the middle of the loads for misses at several input pins of
   # one net (a scan enable branch of 1.7 mm with twelve loads at 1.69 ns), and beside the driver for
   # a miss at a driver.
+  # Where the straight line from driver to load crosses a macro, halfway along it lies inside the
+  # macro, and the wire goes round the macro's halo: three nets from buf_12 drivers below an SRAM to
+  # loads above it were about 450 um apart in a straight line and 1,010 to 1,080 um long on met1 to
+  # met3, with 0.50 to 0.54 ns at the load. Such a buffer goes halfway along the wire instead, moved
+  # clear of any macro's halo by 2 um; halfway along the straight line, legalization found no site
+  # for them (DPL-0036).
   set file [open $misses_file]
   set miss_pins {}
   while {[gets $file line] >= 0} {
@@ -156,6 +163,13 @@ while {1} {
       lassign [[sta::sta_to_db_pin $loads] getAvgXY] ok load_x load_y
       set x [expr {($driver_x + $load_x) / 2}]
       set y [expr {($driver_y + $load_y) / 2}]
+      if {[lindex [clear_of_blocks $x $y 0] 0] != $x || [lindex [clear_of_blocks $x $y 0] 1] != $y} {
+        set middle [wire_middle $net $driver_x $driver_y $load_x $load_y]
+        if {$middle eq ""} { error "net $name crosses a blocked box and has no wire from its driver to $loads" }
+        lassign $middle x y length
+        lassign [clear_of_blocks $x $y [expr {2 * [$block getDbUnitsPerMicron]}]] x y
+        puts "pass $pass, $name: halfway along the straight line is blocked; wire [expr {$length / double([$block getDbUnitsPerMicron])}] um, buffer at [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}]"
+      }
     } elseif {![dict exists $missed_drivers $name]} {
       set loads [dict get $missed_loads $name]
       set sum_x 0.0
@@ -167,6 +181,7 @@ while {1} {
       }
       set x [expr {round($sum_x / [llength $loads])}]
       set y [expr {round($sum_y / [llength $loads])}]
+      lassign [clear_of_blocks $x $y [expr {2 * [$block getDbUnitsPerMicron]}]] x y
     } else {
       set x $driver_x
       set y $driver_y

@@ -12,7 +12,7 @@ $(eval $(call stage,trunk_diodes,trunk_diodes,trunk_route,5_2_diodes.odb,$(SDC_F
 $(eval $(call stage,trunk_reroute,trunk_reroute,trunk_diodes,5_2_rerouted.odb,$(SDC_FILES) flow/clock_network.tcl flow/trunk_wiring.tcl))
 $(eval $(call stage,detail_route,detail_route,trunk_reroute,5_3_route.odb,$(SDC_FILES)))
 $(eval $(call stage,antennas,antennas,detail_route,5_4_antennas.odb,$(SDC_FILES) flow/padding.tcl flow/clock_network.tcl flow/trunk_wiring.tcl flow/decap.tcl flow/blocked_boxes.tcl))
-$(eval $(call stage,eco,eco,antennas,5_5_eco.odb,$(SDC_FILES) flow/extract.tcl flow/corner_limits.tcl flow/parallel.tcl flow/route_checks.tcl flow/clock_network.tcl flow/padding.tcl flow/decap.tcl flow/blocked_boxes.tcl))
+$(eval $(call stage,eco,eco,antennas,5_5_eco.odb,$(SDC_FILES) flow/extract.tcl flow/corner_limits.tcl flow/parallel.tcl flow/route_checks.tcl flow/clock_network.tcl flow/padding.tcl flow/decap.tcl flow/blocked_boxes.tcl flow/route_point.tcl))
 $(eval $(call stage,final,final,eco,6_final.odb,$(SDC_FILES) flow/extract.tcl flow/corner_limits.tcl flow/parallel.tcl flow/stream_gds.py flow/decap.tcl flow/blocked_boxes.tcl flow/picture.tcl flow/picture.py))
 
 .PHONY: cts route antennas eco gds
