@@ -216,6 +216,30 @@ while {1} {
         }
       }
     }
+    # the antenna diodes that stand nearer a missed load than the buffer and the driver go to the
+    # buffer's output with the loads. Left on the driver's side, five diodes beside a scan input kept
+    # the whole 1,080 um wire on the buffer's input net, and they stayed at 0.54 ns while the load
+    # itself was mended.
+    if {![dict exists $missed_drivers $name]} {
+      set diodes 0
+      set missed $loads
+      foreach pin [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"] {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {![string match *__diode_* [[[$iterm getInst] getMaster] getName]]} continue
+        lassign [$iterm getAvgXY] ok diode_x diode_y
+        set to_buffer [expr {min(abs($diode_x - $x) + abs($diode_y - $y),
+          abs($diode_x - $driver_x) + abs($diode_y - $driver_y))}]
+        foreach load $missed {
+          lassign [[sta::sta_to_db_pin $load] getAvgXY] ok load_x load_y
+          if {abs($diode_x - $load_x) + abs($diode_y - $load_y) < $to_buffer} {
+            lappend loads $pin
+            incr diodes
+            break
+          }
+        }
+      }
+      if {$diodes} { puts "pass $pass, $name: $diodes antenna diodes beside the missed loads go with them" }
+    }
     # the names are given, since insert_buffer crashed while making its own (signal 11)
     set index [llength $buffered]
     insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -load_pins $loads \

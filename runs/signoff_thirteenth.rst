@@ -143,8 +143,43 @@ own view and repaired 5 nets without a buffer, and the ECO buffered the extracte
    [ERROR DPL-0036] Detailed placement failed.
 
 ``make signoff`` exited 2 at 00:00 (103 minutes). The legalization moves only the new and resized
-cells, with every other cell locked. Why three of the five found no free site within its reach was
-not diagnosed before the run ended, and no sign-off, hand-off or own check ran on it.
+cells, with every other cell locked, and no sign-off, hand-off or own check ran on it.
+
+Cause of the ECO failure
+------------------------
+
+Read afterwards on the run's ``5_4_antennas.odb`` and its SPEF, by a script that repeats the ECO's
+buffering by hand outside the flow (commit 4feb77a's flow with the buffering of commit e25bd5c):
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - driver and missed load
+     - straight line
+     - routed wire
+   * - ``u_buffer/net4532``
+     - ``u_buffer/wire4533`` (buf_12) at (1317, 34) to
+       ``u_buffer/capture_b1_port0[18]`` SCD at (1313, 488)
+     - 454 um, across SRAM bank b1 and its halo (929 to 1642, 38 to 485 um)
+     - 1,084 um: east on met1 along y = 31, north on met2 at x = 1628 in the halo, west on met3
+   * - ``u_buffer/net7244``
+     - ``u_buffer/wire7245`` (buf_12) at (2763, 37) to ``u_buffer/wire4734`` A at (2760, 496)
+     - 459 um, across bank b3 and its halo (2456 to 3169, 38 to 485 um)
+     - 1,057 um, round the bank's west side on met1 and met2
+   * - ``u_lane0/net6422``
+     - ``u_lane0/wire6423`` (buf_12) at (2623, 812) to ``u_lane0/_12295_`` A1 at (2621, 1285)
+     - 473 um, across the row table SRAM and its halo (2352 to 2861, 851 to 1279 um)
+     - 1,007 um, round its east side on met1 and met2
+
+Placement repair had put these buf_12 drivers below the macros with the straight line as its
+estimate; the router takes each wire round the macro's halo, about twice that length and mostly on
+met1 and met2, and the far end reached 0.50 to 0.54 ns at ss. The ECO put each buffer halfway along
+the straight line, which lies inside the macro: there the three buffers had no free site of 16
+sites within three rows and 60 sites either way after the decap clearing (the other two buffers had
+196 and 328), and the legalizer's search did not reach past the macro. Commit 4feb77a puts such a
+buffer halfway along the routed wire and 2 um clear of the halo; the same script then places the
+three at (1643.7, 261.6), (2453.8, 265.9) and (2865.6, 1071.3) um, with 224 to 318 free spots each.
 
 What was not run
 ----------------
