@@ -150,6 +150,8 @@ run alone. The demonstration stays as it is and is listed as a miss.
 
 ``make integration-notes RUN_LOG=... RELEASE_COMMIT=537eb71`` in the same checkout, with
 ``runs/signoff.csv`` as committed, passed (177 figures, 0 failures; 105 placeholders filled).
+``signoff run --release`` on the same database, with the renewed ``runs/signoff.csv`` in place,
+gave SIGNOFF PASS from 04:02 to 04:53 (30 checks, ``record`` 17 of 17).
 
 Against release 3.1
 -------------------
