@@ -144,8 +144,13 @@ table of the two models::
 The good model is 0.315 ns pessimistic on ``ring_rst_n`` at ss (0.057 to 0.206 ns on the two
 reset pins in release 3.1), so the arc made 0.5 ns easier stays 0.065 ns within the read-back's
 bound of 0.25 ns optimistic. Sign-off's port skew puts the ring reset synchronizer's last stage
-0.240 ns before the mean ``ring_clk`` arrival at ss; whether that is what moved the difference
-was not traced. ``make fault-reset-endpoints``, which ``make handoff`` did not reach, passed when
+0.240 ns before the mean ``ring_clk`` arrival at ss. A probe afterwards on the final database
+with the slow extraction (``report_checks`` from each flop, launch side) put both ring reset
+synchronizer flops at 2.285 ns and the read-back's ``ring_clk`` reference register
+(``u_ring/command_word[13]``) at 2.541 ns, 0.256 ns later. The flat side of a reset pin is a
+``set_max_delay`` from the port, which takes no clock arrival, while the read-back refers the model
+to the reference register; the rest of its arithmetic for reset pins was not traced. ``make
+fault-reset-endpoints``, which ``make handoff`` did not reach, passed when
 run alone. The demonstration stays as it is and is listed as a miss.
 
 ``make integration-notes RUN_LOG=... RELEASE_COMMIT=537eb71`` in the same checkout, with
