@@ -170,6 +170,7 @@ sta::remove_delay_slew_annotations
 set report [open $handoff/ports_$corner.rpt w]
 puts $report "corner $corner"
 set references {}
+set clock_arrivals {}
 foreach clock {clk ring_clk} {
   dict set references $clock [lindex [at_mean_arrival $clock] end]
 }
@@ -178,6 +179,11 @@ foreach derate {derated nominal} {
   dict for {clock pin} $references {
     set arrivals [lmap side {min max} { format %.3f [get_property $pin arrival_${side}_rise] }]
     puts $report "reference $clock [get_full_name $pin] $derate $arrivals"
+  }
+  # the register clock pins as the model's arcs see them, for the reset ports below
+  foreach pin [all_registers -clock_pins] {
+    dict set clock_arrivals $derate [get_full_name $pin] \
+      [lmap side {min max} { format %.3f [get_property $pin arrival_${side}_rise] }]
   }
 }
 read_sdc constraints/func.sdc
@@ -212,11 +218,32 @@ foreach port [get_ports {in_* out_* ring_* rst_n}] {
 # them its worst path under the bound ends at the input of the synchronizer's bypass gate, which
 # has no check and whose output func holds constant, and no model can carry that path. func cuts
 # hold from the reset ports, so no removal check is timed and a reset has no hold figure.
+# The bound of a reset port is a set_max_delay that takes no clock arrival, while the model's
+# setup arc of the port counts from the clock pins of the synchronizer flops that it stands for.
+# Their earliest arrival, as the model's arcs see it, is written for the read-back, which takes it
+# off the model's slack of that port in place of the reference register's.
 set recovery {}
 foreach port [get_ports *rst_n] {
   set name [get_full_name $port]
   dict set recovery $name [recovery_endpoints $port]
   foreach pin [dict get $recovery $name] { puts $report "recovery $name [get_full_name $pin]" }
+  foreach derate {derated nominal} {
+    set early {}
+    set late {}
+    foreach pin [dict get $recovery $name] {
+      set found 0
+      foreach candidate [get_pins -of_objects [get_cells -of_objects $pin]] {
+        if {[dict exists $clock_arrivals $derate [get_full_name $candidate]]} {
+          lassign [dict get $clock_arrivals $derate [get_full_name $candidate]] min max
+          lappend early $min
+          lappend late $max
+          set found 1
+        }
+      }
+      if {!$found} { error "no clock pin arrival for the recovery check at [get_full_name $pin]" }
+    }
+    puts $report "recovery_clock $name $derate [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late]"
+  }
 }
 
 set slacks {}

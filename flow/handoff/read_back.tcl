@@ -74,6 +74,7 @@ set_propagated_clock [all_clocks]
 set flat {}
 set references {}
 set recovery {}
+set recovery_clocks {}
 set number {(-?[0-9]+\.[0-9]+|none)}
 foreach corner {ss ff} {
   set stream [open $handoff/ports_$corner.rpt]
@@ -84,6 +85,9 @@ foreach corner {ss ff} {
       dict set references $corner $derate $clock [list $early $late]
     } elseif {[regexp {^recovery (\S+) (\S+)$} $line -> port pin]} {
       dict lappend recovery $port $corner $pin
+    } elseif {[regexp {^recovery_clock (\S+) (derated|nominal) (-?[0-9]+\.[0-9]+) (-?[0-9]+\.[0-9]+)$} $line -> \
+        port derate early late]} {
+      dict set recovery_clocks $corner $derate $port [list $early $late]
     } elseif {[regexp "^port (\\S+) (input|output) $number $number $number $number\$" $line -> port direction \
         setup hold nominal_setup nominal_hold]} {
       dict set flat $port direction $direction
@@ -155,7 +159,12 @@ proc group_of {port} {
 # inside their arcs, while the wrapper's port delays count from the clock pin. The reference
 # arrival is therefore taken off the read-back slack before the two are compared, late where
 # it launches the data (input setup, output hold) and early where it captures, as sign-off
-# sees it with the derates and without.
+# sees it with the derates and without. A reset port's bound is a set_max_delay that takes no
+# clock arrival, while its model arc counts from the clock pins of its synchronizer, so the
+# earliest arrival at those pins is taken off in place of the reference register's. With the
+# reference register's, the good model read 0.315 ns pessimistic on ring_rst_n at ss on a layout
+# whose synchronizer is clocked 0.26 ns before that register, and a ring_rst_n arc made 0.5 ns too
+# easy stayed within the bound.
 set rows {}
 foreach derate {derated nominal} {
   if {$derate eq "nominal"} { unset_timing_derate }
@@ -168,6 +177,12 @@ foreach derate {derated nominal} {
         set model [port_slack [get_ports $port] $corner $path_delay]
         set launch [expr {($check eq "setup") == ([dict get $flat $port direction] eq "input")}]
         set offset [format %.3f [expr {$launch ? -$late : $early}]]
+        if {[dict exists $resets $port]} {
+          if {![dict exists $recovery_clocks $corner $derate $port]} {
+            error "ports_$corner.rpt: no $derate clock arrival at the recovery checks of $port"
+          }
+          set offset [format %.3f [expr {-[lindex [dict get $recovery_clocks $corner $derate $port] 0]}]]
+        }
         if {$block eq "none" || $model eq "none"} {
           set difference [expr {$block eq $model ? "-" : "missing"}]
         } else {
