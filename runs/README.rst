@@ -542,7 +542,7 @@ design area that OpenROAD reports (cells and macros) and its share of the core.
    * - fourteenth whole sign-off run, release 3.2: clean checkout of 4feb77a to the antenna stage
        (the thirteenth run's databases exactly), then ``make signoff`` in the same checkout at
        537eb71 from the ECO on; SIGNOFF PASS; ``make handoff`` stopped in
-       ``fault-liberty-derates``
+       ``fault-liberty-derates`` at 537eb71 and exited 0 at 6cf53a4 on the same database
      - 38,615 synthesized cells, macros aside, and 2,340 spare cells
      - sign-off, hand-off views
      - +0.170 (sign-off, ``func``, ss)

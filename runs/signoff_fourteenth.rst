@@ -5,8 +5,9 @@ The release run of release 3.2: ``STATUS[11]`` mended, both mode constraints hol
 a 0.5 ns slew, the tree stage's new balance cells, the copied lock and the reset crossing's new
 reason (record *Thirteenth whole sign-off run*), and the ECO's buffers by hand placed along the
 routed wire. It gave SIGNOFF PASS with nothing pending and every own check and fault demonstration
-passing. ``make handoff`` wrote every view and passed the read-back, and then stopped in
-``fault-liberty-derates`` (below).
+passing. ``make handoff`` at the same commit wrote every view and passed the read-back, and then
+stopped in ``fault-liberty-derates``; with the read-back's reference for reset pins changed in
+commit 6cf53a4, ``make handoff`` on the same database exited 0 (below).
 
 The run took two commands in one checkout, both with ``THREADS=12``, an empty ``HOME`` and the
 same build folder, which was empty at the start:
@@ -149,12 +150,30 @@ with the slow extraction (``report_checks`` from each flop, launch side) put bot
 synchronizer flops at 2.285 ns and the read-back's ``ring_clk`` reference register
 (``u_ring/command_word[13]``) at 2.541 ns, 0.256 ns later. The flat side of a reset pin is a
 ``set_max_delay`` from the port, which takes no clock arrival, while the read-back refers the model
-to the reference register; the rest of its arithmetic for reset pins was not traced. ``make
-fault-reset-endpoints``, which ``make handoff`` did not reach, passed when
-run alone. The demonstration stays as it is and is listed as a miss.
+to the reference register. ``make fault-reset-endpoints``, which ``make handoff`` did not reach,
+passed when run alone.
 
-``make integration-notes RUN_LOG=... RELEASE_COMMIT=537eb71`` in the same checkout, with
-``runs/signoff.csv`` as committed, passed (177 figures, 0 failures; 105 placeholders filled).
+Commit 6cf53a4 refers a reset pin to the earliest clock arrival at its synchronizer's flops, which
+the Liberty stage now writes beside each recovery check (``recovery_clock`` lines: ``ring_rst_n``
+1.969 ns early and 2.177 ns late at ss with derates, against the reference register's 2.201 and
+2.433 ns), and leaves the demonstration as it was. ``make handoff THREADS=4`` at that commit, in
+the same checkout on the same database, exited 0 from 05:07 to 05:14: every view, the rule check,
+the reset endpoints of both modes, the read-back (``derated port checks more than 0.25 ns
+optimistic: 0``), ``fault-liberty-derates`` in both halves and ``fault-reset-endpoints``. The
+read-back's reset rows::
+
+   port           corner check       flat     model    offset difference
+   ring_rst_n     ss     setup      9.776    11.894    -1.969      0.149    (good model)
+   ring_rst_n     ss     setup      9.776    12.394    -1.969      0.649    (arc 0.5 ns easier)
+   rst_n          ss     setup      9.880    12.499    -2.555      0.064    (good model)
+
+The earliest arrival leaves the good model 0.149 ns optimistic on ``ring_rst_n``; the latest
+(2.177 ns) would have left it 0.059 ns pessimistic. The earliest was taken because it makes the
+check the stricter of the two.
+
+``make integration-notes RUN_LOG=... RELEASE_COMMIT=...`` in the same checkout, with
+``runs/signoff.csv`` as committed, passed after each hand-off (177 figures, 0 failures; 105
+placeholders filled); the notes of release 3.2 come from the second.
 ``signoff run --release`` on the same database, with the renewed ``runs/signoff.csv`` in place,
 gave SIGNOFF PASS from 04:02 to 04:53 (30 checks, ``record`` 17 of 17).
 
