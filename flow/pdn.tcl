@@ -65,4 +65,56 @@ foreach inst [$block getInsts] {
 
 pdngen
 
+# vias on the srams' own pins
+# pdngen joins each macro's met3 and met4 supply pins where they cross, but the macro's layout has
+# its own via3 array there. The two arrays overlap off pitch and break the kit's via3.1 and via3.2
+# rules, so a grid via whose two layers both lie on supply pins of one macro is removed.
+proc supply_pin_boxes {inst} {
+  set boxes {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ni {POWER GROUND}} continue
+    foreach geometry [$iterm getGeometries] {
+      lassign $geometry layer rect
+      lappend boxes [list [$layer getName] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+    }
+  }
+  return $boxes
+}
+
+proc on_pin {boxes layer x y} {
+  foreach box $boxes {
+    lassign $box name left bottom right top
+    if {$name eq $layer && $x >= $left && $x <= $right && $y >= $bottom && $y <= $top} { return 1 }
+  }
+  return 0
+}
+
+set removed 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set pins [supply_pin_boxes $inst]
+  set outline [$inst getBBox]
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} continue
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia]} continue
+        if {[$box xMin] < [$outline xMin] || [$box xMax] > [$outline xMax]} continue
+        if {[$box yMin] < [$outline yMin] || [$box yMax] > [$outline yMax]} continue
+        set via [$box getTechVia]
+        if {$via eq "NULL"} { set via [$box getBlockVia] }
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set bottom [[$via getBottomLayer] getName]
+        set top [[$via getTopLayer] getName]
+        if {[on_pin $pins $bottom $x $y] && [on_pin $pins $top $x $y]} {
+          odb::dbSBox_destroy $box
+          incr removed
+        }
+      }
+    }
+  }
+}
+puts "grid vias removed from macro supply pins: $removed"
+
 save_stage 2_5_pdn.odb
