@@ -809,7 +809,9 @@ macros.
    * - macro rings
      - a ring in the halo of each macro, met3 on the north and south sides
        and met4 on the west and east sides between reserved tracks, joined to
-       the met5 straps, which also meet the macro's own met4 supply pins
+       the met5 straps, which also meet the macro's own met4 supply pins; the
+       grid draws no via where the macro's met3 and met4 supply pins cross,
+       because the macro's layout has its own via3 there
 
 .. list-table:: Strap and stripe centres (um from the die origin)
    :header-rows: 1

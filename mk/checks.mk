@@ -2,6 +2,7 @@ CHECK_RESULTS ?= $(if $(RESULTS_DIR),$(RESULTS_DIR),build/flow/results)
 CHECK_DIR ?= build/checks
 CHECK_THREADS ?= 4
 FINAL_ODB ?= $(CHECK_RESULTS)/6_final.odb
+FINAL_GDS ?= $(CHECK_RESULTS)/6_final.gds
 CLOCK_TREE_SPEF ?=
 SCAN_NETLIST ?= $(CHECK_RESULTS)/6_final.v
 SYNTH_NETLIST ?= $(CHECK_RESULTS)/1_synth.v
@@ -16,11 +17,13 @@ FAULT_DIR := $(CHECK_DIR)/faults
 TARGET_FIGURES := $(if $(BENCH_LOG),BENCH_LOG=$(BENCH_LOG),REPORT=$(SIGNOFF_REPORT))
 
 .PHONY: checks check-manufacturability check-clock-tree check-scan check-four-state check-targets
+.PHONY: check-macro-rules fault-macro-rules
 .PHONY: check-multiplier check-faults fault-manufacturability fault-clock-tree fault-scan fault-four-state
 .PHONY: fault-targets fault-ir-share fault-multiplier fault-route-checks fault-bench-taps fault-outline fault-outline
 .PHONY: fault-spare-scan fault-spare-netlist fault-spare-floorplan fault-spare-clusters fault-status-flag
 
-checks: check-manufacturability check-clock-tree check-scan check-four-state check-multiplier check-targets
+checks: check-manufacturability check-clock-tree check-scan check-four-state check-multiplier check-macro-rules \
+  check-targets
 
 $(CHECK_DIR) $(FAULT_DIR):
 	mkdir -p $@
@@ -35,6 +38,11 @@ check-clock-tree: | $(CHECK_DIR)
 
 check-scan: | $(CHECK_DIR)
 	scripts/scan_shift_sim $(SCAN_NETLIST) --work $(CHECK_DIR)/scan_shift
+
+# the kit's deck over each SRAM with the macro's own layout, which the sign-off command leaves out
+check-macro-rules: | $(CHECK_DIR)
+	set -o pipefail; python3 scripts/check_macro_rules.py $(FINAL_GDS) --work $(CHECK_DIR)/macro_rules \
+	  --threads $(CHECK_THREADS) 2>&1 | tee $(CHECK_DIR)/macro_rules.log
 
 check-four-state: | $(CHECK_DIR)
 	scripts/four_state_sim --work $(CHECK_DIR)/four_state_rtl
@@ -56,7 +64,7 @@ check-targets: | $(CHECK_DIR)
 # where the good database already fails, the planted fault must still worsen its own figure.
 check-faults: fault-manufacturability fault-clock-tree fault-scan fault-four-state fault-targets fault-ir-share \
   fault-multiplier fault-status-flag fault-route-checks fault-bench-taps fault-outline fault-spare-scan \
-  fault-spare-netlist fault-spare-floorplan fault-spare-clusters
+  fault-spare-netlist fault-spare-floorplan fault-spare-clusters fault-macro-rules
 
 # every rule must count more offenders on the damaged database than on the good one
 fault-manufacturability: | $(FAULT_DIR)
@@ -228,3 +236,13 @@ fault-bench-taps: | $(FAULT_DIR)
 	grep -E '^FAIL TAPS $(FAULT_BENCH_TAPS) test=model' $(FAULT_DIR)/bench_taps.log
 	grep -q '1 beats differ from expected.hex' $(FAULT_DIR)/bench_taps.log
 	@echo "PASS fault bench taps: one wrong expected beat fails the model run at $(FAULT_BENCH_TAPS) taps"
+
+# one via3 cut planted 0.08 um off a via3 of the first SRAM, as the grid's vias on the SRAM supply
+# pins once were
+fault-macro-rules: | $(FAULT_DIR)
+	set -o pipefail; python3 tests/cases/plant_macro_via.py $(FINAL_GDS) $(FAULT_DIR)/macro_via.gds | grep '^damage:'
+	! python3 scripts/check_macro_rules.py $(FAULT_DIR)/macro_via.gds --work $(FAULT_DIR)/macro_rules \
+	  --threads $(CHECK_THREADS) > $(FAULT_DIR)/macro_rules.log 2>&1
+	grep -E '^rule via3.1: [0-9]+ markers' $(FAULT_DIR)/macro_rules.log
+	grep '^FAIL macro rules' $(FAULT_DIR)/macro_rules.log
+	@echo "PASS fault macro rules: a via3 cut off the pitch of an SRAM's own via3 fails"

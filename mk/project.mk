@@ -35,4 +35,5 @@ signoff-command:
 	signoff run $(SIGNOFF_CONFIG) --record --out $(SIGNOFF_DIR)/rebinner
 
 own-checks:
-	$(MAKE) -k check-manufacturability check-clock-tree check-scan check-four-state check-multiplier bench-taps check-faults
+	$(MAKE) -k check-manufacturability check-clock-tree check-scan check-four-state check-multiplier \
+	  check-macro-rules bench-taps check-faults
