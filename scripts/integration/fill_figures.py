@@ -58,6 +58,11 @@ def rule_check(value):
             f"and {offenders['padding']} padding offenders")
 
 
+def macro_rules(value):
+    verdict, markers, macros = value
+    return f"{verdict}, with {'no' if markers == 0 else markers} markers over the {macros} SRAMs"
+
+
 formats = [
     (r"release_commit", str),
     (r"signoff_verdict", lambda value: f"SIGNOFF {value}"),
@@ -76,6 +81,7 @@ formats = [
     (r"scan_shift_result", scan_shift),
     (r"sdc_(func|shift)_.*_reference", lambda value: f"``{value.removesuffix('/CLK')}``"),
     (r"rule_check", rule_check),
+    (r"macro_rules", macro_rules),
     (r"synthesized_cells|decap_cells|spare_clusters|spare_cells", count),
     (r"power|sram_power", lambda value: f"{value:.1f} mW"),
     (r"sram_power_range", lambda value: f"{value[0]:.1f} to {value[1]:.1f} mW"),

@@ -530,6 +530,20 @@ def rule_check():
 
 
 @section
+def macro_rules():
+    rules = need(root / "checks/macro_rules.log").read_text()
+    macros = re.findall(r"^macros cut: (\d+), margin ([0-9.]+) um$", rules, re.M)
+    verdict = re.findall(r"^(PASS|FAIL) macro rules", rules, re.M)
+    markers = [int(number) for number in re.findall(r"^rule \S+: (\d+) markers", rules, re.M)]
+    if len(macros) != 1 or len(verdict) != 1:
+        fail("macro_rules.log has no single count of macros and verdict")
+    elif (verdict[0] == "PASS") != (sum(markers) == 0):
+        fail(f"the macro rule check says {verdict[0]} with {sum(markers)} markers")
+    else:
+        record("macro rules", [verdict[0], sum(markers), int(macros[0][0])])
+
+
+@section
 def clock_tree():
     tree = need(root / "checks/clock_tree.log").read_text()
     sinks = re.search(r"^sinks: (\d+) register and macro clock pins on clk, (\d+) of them on SRAM macros$", tree, re.M)
