@@ -97,9 +97,11 @@ def main():
     parser.add_argument("--threads", default="4")
     args = parser.parse_args()
 
-    os.makedirs(args.work, exist_ok=True)
-    cut_file = os.path.join(args.work, "macro_cut.gds")
-    report_file = os.path.join(args.work, "macro_rules.lyrdb")
+    # the deck takes a relative report path from the input's folder
+    work = os.path.abspath(args.work)
+    os.makedirs(work, exist_ok=True)
+    cut_file = os.path.join(work, "macro_cut.gds")
+    report_file = os.path.join(work, "macro_rules.lyrdb")
     if os.path.exists(report_file):
         os.remove(report_file)
     boxes = write_cut(args.gds, cut_file, args.prefix, args.margin)
@@ -107,10 +109,10 @@ def main():
     deck = os.path.join(os.environ["PDK_ROOT"], "sky130A/libs.tech/klayout/drc/sky130A_mr.drc")
     command = ["klayout", "-b", "-r", deck, "-rd", f"input={cut_file}", "-rd", f"report={report_file}",
                "-rd", "feol=true", "-rd", "beol=true", "-rd", "offgrid=true", "-rd", f"thr={args.threads}"]
-    with open(os.path.join(args.work, "deck.log"), "w") as log:
+    with open(os.path.join(work, "deck.log"), "w") as log:
         result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT)
     if result.returncode != 0 or not os.path.exists(report_file):
-        sys.exit(f"FAIL macro rules: the deck exited {result.returncode} without a report, see {args.work}/deck.log")
+        sys.exit(f"FAIL macro rules: the deck exited {result.returncode} without a report, see {work}/deck.log")
 
     report = rdb.ReportDatabase("macro rules")
     report.load(report_file)
