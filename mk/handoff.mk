@@ -131,7 +131,7 @@ handoff-rules: handoff-inputs
 # integration notes
 # the scan shift figures exist only in the log of make signoff, so RUN_LOG must name it. The pin
 # moves are read against the pin order of PREVIOUS_RELEASE.
-PREVIOUS_RELEASE ?= release-3.1
+PREVIOUS_RELEASE ?= release-3.2
 RELEASE_COMMIT ?= $(shell git rev-parse --short=7 HEAD)
 integration-notes:
 	test -s "$(RUN_LOG)" || { echo "RUN_LOG must name the log of make signoff"; exit 1; }

@@ -551,12 +551,23 @@ design area that OpenROAD reports (cells and macros) and its share of the core.
      - 0
      - 0 router violations, 0 antenna nets, drc and lvs pass
      - 3.213 mm2, 47%, after detailed placement
+   * - fifteenth whole sign-off run, release 3.3: clean checkout of 85a76d4, empty build folder,
+       one command of 115 minutes, SIGNOFF PASS; the macro rule check from ad2d5fd on its GDS
+     - 38,615 synthesized cells, macros aside, and 2,340 spare cells
+     - sign-off, hand-off views
+     - +0.170 (sign-off, ``func``, ss)
+     - 0
+     - +0.065 (sign-off, ff)
+     - 0
+     - 0 router violations, 0 antenna nets, drc and lvs pass, no marker over the SRAMs
+     - 3.213 mm2, 47%, after detailed placement
 
 The trial route's ECO round (extracted) moved setup to -1.356 ns (TNS -121.0 ns) and hold
 to +0.015 ns at ff, with no router marker and no antenna net left; see *Trial route ECO*.
 
 ``runs/signoff.csv`` holds the figures that ``signoff run signoff/rebinner.toml --record`` wrote in
-the fourteenth whole sign-off run (commit 537eb71), release 3.2; it is generated and not edited.
+the fourteenth whole sign-off run (commit 537eb71), release 3.2, and wrote again unchanged in the
+fifteenth (commit 85a76d4), release 3.3; it is generated and not edited.
 
 Records: *Synthesis mapping and the planned size*, *First placement of the full RTL*,
 *Clock tree on the placed design*, *Global route of the clock tree database*, *Trial route of the first placement*, *Registers
@@ -567,4 +578,4 @@ behind the SRAM pins*, *Clock tree built by script*, *Outline at RTL freeze*, *R
 stage budget*, *Liberty views and their read-back*, *Clock trunks routed first on met3 and met4*, *Route of the fixed RTL with the
 budgeted tree*, *Third whole sign-off run*, *Fourth whole sign-off run*, *Fifth whole sign-off run*, *Area recovery of the lane arithmetic*, *Sixth whole sign-off run*, *Seventh whole sign-off run*, *Trial synthesis at two and three taps*, *Eighth whole sign-off run*, *Ninth whole sign-off run*, *Liberty views with derates on release 2.0's database*, *Tenth whole sign-off run*, *Eleventh whole sign-off run*, *Development build of the spare-cell base*,
 *Metal-only rehearsal*, *Twelfth whole sign-off run*, *Thirteenth whole sign-off run*,
-*Fourteenth whole sign-off run*.
+*Fourteenth whole sign-off run*, *Fifteenth whole sign-off run*.
