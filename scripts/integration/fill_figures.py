@@ -60,7 +60,9 @@ def rule_check(value):
 
 def macro_rules(value):
     verdict, markers, macros = value
-    return f"{verdict}, with {'no' if markers == 0 else markers} markers over the {macros} SRAMs"
+    if markers == 0:
+        return f"{verdict}, with no marker over the {macros} SRAMs"
+    return f"{verdict}, with {markers} markers over the {macros} SRAMs"
 
 
 formats = [
