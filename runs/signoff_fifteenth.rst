@@ -115,7 +115,8 @@ PASS from 02:24 to 02:59 (30 checks, ``record`` 17 of 17; drc 2,125 s).
 The first ``make check-macro-rules`` in the run's checkout, at c9eae3e with ``build/checks`` as its
 folder, failed with ``the deck exited 0 without a report``: the deck reads a relative report path
 from the folder of its input and could not write the report there. Commit 3be58af gives both paths
-absolute, and the check then passed on the same GDS.
+absolute, and the check then passed on the same GDS. ``make fault-macro-rules`` in that checkout at
+commit 296f8b1 passed as well.
 
 Against release 3.2
 -------------------
